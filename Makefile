@@ -57,7 +57,7 @@ cell-count: synth
 	@cat $(BUILD)/synth_report.txt
 
 floorplan: synth
-	$(call stage,floorplan,flow/floorplan.tcl $(OPENROAD_SETTINGS) $(BUILD)/synth.hash,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,floorplan,flow/floorplan.tcl flow/pins.tcl $(OPENROAD_SETTINGS) $(BUILD)/synth.hash,$(OPENROAD) flow/floorplan.tcl)
 
 scan: floorplan
 	$(call stage,scan,flow/scan.tcl $(OPENROAD_SETTINGS) $(BUILD)/floorplan.hash,$(OPENROAD) flow/scan.tcl)
@@ -66,7 +66,7 @@ pdn: scan
 	$(call stage,pdn,flow/pdn.tcl $(OPENROAD_SETTINGS) $(BUILD)/scan.hash,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,flow/place.tcl $(OPENROAD_SETTINGS) $(BUILD)/pdn.hash,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,flow/place.tcl flow/scan_stitch.tcl $(OPENROAD_SETTINGS) $(BUILD)/pdn.hash,$(OPENROAD) flow/place.tcl)
 
 # Reports and picture of the placed design
 reports: place
@@ -100,7 +100,7 @@ clean-flow:
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model-test vectors bench mutants early ci
+.PHONY: model-test vectors bench mutants function-checks early ci
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -114,28 +114,36 @@ bench:
 mutants:
 	signoff run signoff/xsenc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
+# Bench, coverage and mutants, as CI runs them from RTL freeze on
+function-checks:
+	signoff run signoff/xsenc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
 early: place
 	signoff run signoff/xsenc.toml --early $(BUILD)/place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# Continuous integration: model, bench with mutants, flow through global
-# placement with its checks, and the early sign-off run on the placed design
-ci: model-test mutants ci-flow early
+# Continuous integration: model, bench with coverage and mutants, flow
+# through global placement with its checks, and the early sign-off run on
+# the placed design
+ci: model-test function-checks ci-flow early
 
 # Clock trees, routing and the final database
 CLOCK_STAGE ?= cts
 CLOCK_CORNERS ?= slow typ fast
 export CLOCK_STAGE
 
-.PHONY: cts route final gds check-clock-tree
+.PHONY: cts route repair final gds check-clock-tree
 
 cts: place
-	$(call stage,cts,flow/cts.tcl flow/corners.tcl $(OPENROAD_SETTINGS) $(BUILD)/place.hash,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/place.hash,$(OPENROAD) flow/cts.tcl)
 
 route: cts
-	$(call stage,route,flow/route.tcl flow/corners.tcl $(OPENROAD_SETTINGS) $(BUILD)/cts.hash,$(OPENROAD) flow/route.tcl)
+	$(call stage,route,flow/route.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/cts.hash,$(OPENROAD) flow/route.tcl)
 
-final: route
-	$(call stage,final,flow/final.tcl flow/corners.tcl $(OPENROAD_SETTINGS) $(BUILD)/route.hash,$(OPENROAD) flow/final.tcl)
+repair: route
+	$(call stage,repair,flow/repair.tcl flow/extract.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/route.hash,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/repair.tcl)
+
+final: repair
+	$(call stage,final,flow/final.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/repair.hash,$(OPENROAD) flow/final.tcl)
 
 # The GDS is streamed from the final DEF by the flow's own klayout script.
 # The technology file names its LEFs relative to the DEF's folder, so it is
@@ -170,3 +178,36 @@ check-clock-tree: $(CLOCK_STAGE)
 	  if [ $$status -ne 0 ]; then echo "check-clock-tree: $$corner FAILED, see $(BUILD)/logs/check_clock_tree_$$corner.log"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# Hand-off views and the project's own gate-level checks
+-include flow/views.mk
+-include scripts/gate.mk
+
+# Sign-off
+# The whole flow is brought up to date, then the sign-off command judges the
+# design in both modes, and the project's own checks cover what it does not
+# measure. Every step runs even when an earlier one fails, and the summary
+# names each one's result.
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/xsenc
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+
+signoff:
+	@mkdir -p $(BUILD)/logs; \
+	summary=$(BUILD)/logs/signoff_summary.txt; : > $$summary; \
+	step() { \
+	  name=$$1; shift; \
+	  echo "signoff: $$name"; \
+	  if "$$@"; then echo "$$name: pass" >> $$summary; else echo "$$name: FAIL" >> $$summary; fi; \
+	}; \
+	step flow $(MAKE) --no-print-directory gds views; \
+	step "signoff run" signoff run signoff/xsenc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
+	step "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan; \
+	step "clock tree check" $(MAKE) --no-print-directory check-clock-tree CLOCK_STAGE=final; \
+	step "scan shift simulation" $(MAKE) --no-print-directory scan-shift; \
+	step "four-state reset simulation" $(MAKE) --no-print-directory reset-xcheck; \
+	step "scan shift simulation fails on a cut chain" $(MAKE) --no-print-directory scan-shift-fault; \
+	step "reset simulation fails on a flop without reset" $(MAKE) --no-print-directory reset-xcheck-fault; \
+	echo; echo "signoff summary:"; cat $$summary; \
+	! grep -q FAIL $$summary

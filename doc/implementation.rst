@@ -313,10 +313,11 @@ Scan shift
 ~~~~~~~~~~
 
 Scan shift uses the same three trees. The tester drives every clock pin at
-20 MHz. The netlist has no clock gate, so ``test_mode`` only makes every
-reset follow its pin. Chains 0 to 5 are on ``core_clk``, chain 6 on
-``axil_clk`` and chain 7 on ``link_clk``, so no chain crosses a tree and no
-lock-up latch is needed.
+20 MHz and holds every reset pin released. ``test_mode`` opens every clock
+gate (``sg13g2_slgcp_1``, through its ``SCE`` pin) and makes every reset
+follow its pin. Chains 0 to 5 are on ``core_clk``, chain 6 on ``axil_clk``
+and chain 7 on ``link_clk``, so no chain crosses a tree and no lock-up
+latch is needed.
 
 
 Power grid
@@ -610,16 +611,51 @@ routed on Metal2 to Metal5, and Metal1 carries only the cells' pins and
 rails.
 
 Scan replacement runs as a stage of its own before the power grid, because
-``scan_replace`` crashes on IHP once the grid is built. The chains are
-stitched after the clock tree. Until then every ``SCD`` and ``SCE`` pin is
-on no net.
+``scan_replace`` crashes on IHP once the grid is built.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by ``flow/scan_stitch.tcl`` inside the placement
+stage, after global placement and before ``repair_design``, so that the
+links are placed, buffered and repaired with the rest of the logic. The
+script groups the scan flops by the clock that the timer finds at their
+``CLK`` pins and stops if a flop has none of the three or is not a scan
+flop. The ``core_clk`` flops are sorted by x and cut into six strips of
+equal count, one per chain. Within a chain the flops are walked in bands
+of 30 um, west to east and back, so that each link joins near neighbours.
+
+A synchronizer's first stage (an instance named ``meta``) is always
+followed by its own second stage. The first stage's ``Q`` then feeds only
+the flop that already samples it, and no chain can end on it. Every ``SCE``
+pin is tied to ``scan_en``, the first ``SCD`` of chain ``k`` to
+``scan_in[k]``, and the last flop's ``Q`` drives ``scan_out[k]``. The tie
+cell that held ``scan_out`` low in the RTL is removed. The ports are
+buffered only after stitching, since the scan ports have no load before it.
+The script writes ``reports/scan_chains.txt``, a line per chain with its
+clock and length, which the shift simulation reads.
+
+=====  ==========  ======  ======================================
+chain  clock       flops   region
+=====  ==========  ======  ======================================
+0-5    core_clk    1,419   six strips from west to east, the last
+                   to      holding 1,444 because each second stage
+                   1,444   follows its first stage
+6      axil_clk    342     AXI4-Lite register file
+7      link_clk    327     FIFO read side and ``link_tx``
+=====  ==========  ======  ======================================
+
+The lengths are those of the second routed run.
 
 Placement
 ~~~~~~~~~
 
-Placement buffers every port with ``sg13g2_buf_4``, places timing-driven at
-a target density of 0.60, repairs slew, capacitance and fanout with
-``repair_design``, and legalizes. Routability mode is off. Its estimate
+Placement places timing-driven at a target density of 0.60, stitches the
+scan chains, buffers every port with ``sg13g2_buf_4``, repairs slew,
+capacitance and fanout with ``repair_design``, and legalizes. The flow's
+view of the SDC holds slew under 0.75 ns. In the first routed run, nets
+that the repairs had left at 1.7 ns of slew moved by 0.5 ns of setup
+between the flow's parasitics and the extracted ones. Routability mode is off. Its estimate
 counts the tiles over the macros, where only Metal5 is free, as overflowed
 (a quarter of all tiles), so it never reached its target and only added
 iterations. The global-route layer adjustments are not set before
@@ -662,9 +698,8 @@ fails when either fails. CI runs it on every landing.
 ``flow``, ``signoff`` and ``eco`` and for mode ``shift``, and fails on a
 name in the SDC that matches nothing and on every finding of the timer's
 ``check_setup``: an unconstrained endpoint, a register without a clock, a
-port without a delay, a loop, or a generated clock without its master. The
-``SCD`` and ``SCE`` pins that are on no net yet are counted apart, since
-the chains are not stitched. Note that ``check_setup`` does not report a
+port without a delay, a loop, or a generated clock without its master.
+Note that ``check_setup`` does not report a
 port that has only a minimum delay, so a lost ``-max`` line passes this
 check. Sign-off's own check of the port budgets catches it (``signoff run
 --early``).
@@ -696,16 +731,137 @@ signal layers             Metal2 to Metal5 in the database and settings,
 supply                    straps only on Metal1, Metal5 and TopMetal1, the
                           block's supply pins only on TopMetal1, and every
                           supply pin of every instance on a net
+scan chains               each of the 8 chains, followed from ``scan_in``
+                          through buffers and ``SCD`` pins, reaches its own
+                          ``scan_out``, holds flops of its planned clock
+                          only (traced through buffers and clock gates to
+                          a clock port), has every ``SCE`` on ``scan_en``
+                          and does not end on a synchronizer's first stage
+scan coverage             every scan flop is on a chain
 ========================  =================================================
+
+On the placed database of the first routed run, which had no chains, the
+scan items failed as they should (``scan chain 0: FAIL, 0 scan loads after
+scan_in[0]`` and ``scan coverage: FAIL, 9210 scan flops on no chain``).
 
 The tolerance of 1 point on utilization covers the rounding of the core to
 whole rows and sites (under 0.3 points) and the estimate of tie cells.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/xsenc.toml`` adds to the locked limits what follows from the
+implementation: the files of a run, the two modes with their SDC, the SRAM
+macros, the scan ports that the flow inserts, and the entries below. Give
+``-D build=FOLDER`` to judge a run folder other than ``build/xsenc``.
+
+Every clock-domain crossing and asynchronous input has an entry. The
+registers named are those of ``u_out_fifo``, apart from the reset
+synchronizers.
+
+=============  ==========================================  ================  =============================================
+crossing       from                                        scheme            reason
+=============  ==========================================  ================  =============================================
+resets         ``core_rst_n``, ``axil_rst_n``,             ``reset``, mode   each pin is asserted at once and released
+               ``link_rst_n`` to ``meta`` and              ``func``          through the two flops of its own synchronizer
+               ``held`` of each ``reset_sync``
+bank pointers  ``write_gray_even``, ``write_gray_odd``,    ``synchroniser``  Gray write and read pointer of each FIFO
+               ``read_gray_even``, ``read_gray_odd``                         bank, one ``sync_bit`` per bit
+queue counts   ``queue_write_gray``, ``queue_read_gray``,  ``synchroniser``  Gray write and read count of the
+               ``queue_read[5]``                                             packet-end queue
+handshake      ``core_stop``, ``core_echo``,               ``synchroniser``  stop and echo bits of the FIFO reset
+               ``link_stop``, ``link_echo``                                  handshake
+queue entries  ``queue_last`` to ``segment_last``          ``qualified``     loaded in ``link_clk`` only after the
+                                                                             queue's Gray write count has crossed
+=============  ==========================================  ================  =============================================
+
+The top bit of a Gray count equals the top bit of its binary count, so
+synthesis merges the two and the top bit of the queue's Gray read count
+leaves from ``queue_read[5]``. In mode ``func`` the check takes ``axil_clk``
+as part of ``core_clk``, because the SDC generates it from ``core_clk``, so
+the paths between the two need no entry. The two ``sync_bit`` stages in
+``axil_regs`` sample a reset of their own domain and are not crossings.
+
+The check does not look inside the FIFO macros, whose port A runs on
+``core_clk`` and port B on ``link_clk``, and it rejects an entry for them as
+matching nothing. A word is read on port B only after the bank's Gray write
+pointer has crossed, which the testbench run ``fifo_drift`` and the FIFO
+pointer proof cover.
+
+In mode ``shift`` the SDC holds the reset pins released, so the reset
+bypass is no crossing there. If that case analysis is ever dropped, the
+reset pins need an entry of scheme ``other`` for mode ``shift``. On a
+database without scan chains the check also finds 312 crossings between
+``axil_clk`` and ``core_clk`` in mode ``shift``, because the ``SCE`` pins are
+on no net and the functional paths stay live. With every ``SCE`` pin on
+``scan_en`` the check has nothing to search in that mode.
+
+The structure check allows these ports, because the interface leaves them
+unused:
+
+================  ==========================================  ================================================
+item              ports                                       reason
+================  ==========================================  ================================================
+unread input      ``s_axil_awaddr[1:0]``,                     byte addresses of 32-bit registers, whose bits
+                  ``s_axil_araddr[1:0]``                      1:0 are ignored
+unread input      ``s_axil_wdata[31:13]``,                    no writable field lies above bit 12 (PRIO of a
+                  ``s_axil_wstrb[3:2]``                       band register)
+constant output   ``s_axil_bresp[0]``, ``s_axil_rresp[0]``    the slave answers only OKAY (0) and SLVERR (2)
+constant output   ``s_axil_rdata`` bits 18, 19, 21, 23 to     only ID has bits above 15, and these bits of
+                  26, 29 and 31                               ``0x58530100`` are 0
+================  ==========================================  ================================================
+
+The scan ports get no allowance. The ``[[inserted]]`` entry serves the
+equivalence check, the comparison with the RTL and the gate simulation
+only. Until the chains are stitched, the structure check reports
+``scan_in`` and ``scan_en`` as unread, ``scan_out`` as constant and every
+``SCD`` and ``SCE`` pin as undriven.
+
+Power is taken from the testbench's sustained workload run in mode
+``func`` at the slow corner, at which the specification states its
+targets. The window runs from the first frame start at 5,171 ns to the end
+of the last frame at 585,756 ns, which leaves out the start-up clear. The
+IR check feeds each net where the chip's TopMetal2 straps land on the
+block's TopMetal1 straps, not over their whole length. The chip's grid is
+not drawn yet, so it is taken at the pitch of the reference grid of the
+kit's OpenROAD platform, one TopMetal2 strap per net every 75.6 um, with the
+``VSS`` straps halfway between the ``VDD`` straps. Coordinates are in um in
+the die's frame, with ``k`` from 0 to 51 and ``j`` from 0 to 16.
+
+=======  ====================  ==================  ======
+net      strap x               landing y           points
+=======  ====================  ==================  ======
+``VDD``  33.68 + 75.6 ``k``    24.94 + 75.6 ``j``  884
+``VSS``  23.68 + 75.6 ``k``    62.74 + 75.6 ``j``  884
+=======  ====================  ==================  ======
+
+The x positions are those of ``flow/pdn.tcl`` on the current outline, so
+the list must be written again if the core width changes. On the first
+routed database the drop is as follows. The first row feeds each net over
+the whole length of its straps, at the command's default corner and over
+the whole run. The pitches are in um, and the last row takes a chip grid
+four times coarser.
+
+=====================  =======  ==========  ================  ================
+feed                   corner   power (mW)  ``VDD``           ``VSS``
+=====================  =======  ==========  ================  ================
+whole straps           typical  138.2       1.40 mV, 0.117%   1.46 mV, 0.122%
+landings every 75.6    slow     109.8       1.24 mV, 0.115%   1.36 mV, 0.126%
+landings every 302.4   slow     109.8       1.44 mV, 0.133%   1.45 mV, 0.135%
+=====================  =======  ==========  ================  ================
+
+The worst drop lies on the rails and via stacks inside the core, at a
+``core_clk`` leaf buffer near x 1,610 um for ``VDD`` and at a hold buffer
+near x 3,177 um for ``VSS``, so the landing pitch hardly moves it. Both
+rails stay well inside the block's 1.0% share. Note that the command
+holds each rail to the locked 3%, because a configuration cannot set a
+bar that its included limits already set.
 
 
 Clock tree and routing
 ----------------------
 
-Four stages follow placement. Each reads the database of the stage before
+Five stages follow placement. Each reads the database of the stage before
 it, writes its own under the run folder and keeps its hash like the earlier
 stages. The OpenROAD stages load the slow and the fast corner together
 (``flow/corners.tcl``), so setup and hold are repaired and reported at both.
@@ -717,6 +873,8 @@ make target        script                 writes                            work
                                           ``reports/cts_*``                 delay, repair at both corners
 ``route``          ``flow/route.tcl``     ``grt.odb``, ``route.odb``,       global route, repair, antenna diodes, detailed
                                           ``reports/route_*``               route, fill
+``repair``         ``flow/extract.tcl``,  ``route.spef``, ``repair.odb``,   extraction of the routed database, repair on
+                   ``flow/repair.tcl``    ``reports/repair_*``              its parasitics, incremental route
 ``final``          ``flow/final.tcl``     ``final.odb``, ``.def``, ``.v``,  hand-off views, extraction, routed reports
                                           ``.sdc``, ``.spef``,
                                           ``reports/final_*``
@@ -805,9 +963,33 @@ three rounds of antenna repair and detailed routing follow. The gaps are
 then filled with ``sg13g2_fill_8`` to ``sg13g2_fill_1``. Decap cells are
 not used, because they break the kit's M1.b rule.
 
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global-route parasitics leave the timing of the routed design uncertain by
+about 0.2 ns of hold and more on nets with slow edges. The repair stage
+therefore extracts the routed database (``flow/extract.tcl``) with the
+kit's RCX rules, which give one nominal corner. The slow corner reads the
+capacitance 12% higher and the fast corner 12% lower, as maximum and
+minimum RC, by scaling the SPEF's capacitance unit. A second session
+(``flow/repair.tcl``) reads these parasitics, because extraction drops the
+router's patches from the database and a session that extracts never
+writes it. On the database of the first routed run, the flow's figures
+then equalled those of sign-off to the picosecond (setup -0.169 ns on
+``link_clk``, hold -0.113 ns on ``axil_clk`` at fast).
+
+The session removes the fill cells and runs ``repair_design``, setup
+repair with a margin of 0.03 ns and hold repair with a margin of 0.03 ns
+at both corners. Every cell that kept its master and place is locked while
+the new and resized cells are legalized, so the wires of the rest stay
+valid. The wires of every net whose pins were added, removed, resized or
+moved are destroyed, and an incremental global route and a detailed route
+connect them again. Antenna repair, fill and the supply connections
+follow, as in the route stage.
+
 The final stage writes ``final.odb`` and the DEF before it extracts the
-parasitics, because extraction drops the router's patches from the
-database.
+parasitics, for the same reason, and times the design with the same
+corner scaling.
 
 Clock tree check
 ~~~~~~~~~~~~~~~~

@@ -10,20 +10,19 @@ revision, which differ at the boundary only in where the stream pins stand
 and in two port budgets. You pick the one that matches the chip's
 floorplan.
 
-None of the hand-off views has been built yet. The outline and positions
-below are derived from the plan's cell estimate and are estimates until
-the first placed run.
+The outline and pin positions below are those of the placed and routed
+block. The views are built by ``make views`` (section Hand-off views).
 
 
 Outline and pins
 ----------------
 
-The block's core is a 3:1 rectangle, and its die is about 3,690 x 1,246 um
-(the core of the implementation guide, section Floorplan, plus its
-margins). Every signal pin stands on the die edge, on Metal3 on the west
+The block's core is a 3:1 rectangle of 3,880.80 x 1,292.76 um, and its die
+is 3,900.96 x 1,315.44 um (the core of the implementation guide, section
+Floorplan, plus its margins). Every signal pin stands on the die edge, on Metal3 on the west
 and east edges and on Metal2 on the north and south edges. The order of
 the pins within each group is the team's pin order, given in the
-implementation guide, section Floorplan, and carried by the LEF abstracts.
+implementation guide, section Pins, and carried by the LEF abstract.
 
 ======  ===========================================  ====  ====================================
 edge    ports                                        pins  position
@@ -190,3 +189,70 @@ The revision is made from the routed base by a script that changes at most
 base's, and no clock buffer or gate is touched. Each revision has its own
 sign-off, and both ship, so you can switch between them without a change
 to the chip's logic or clocking.
+
+
+Hand-off views
+--------------
+
+You build the views with ``make views`` from the project's root. They are
+written from the final database of the build folder (``BUILD``, by default
+``build/xsenc``) into its ``views`` folder, or into ``VIEWS_DIR`` if you set
+it. Each view also has a target of its own, and a view is written again
+only when the hash of its inputs changes. On a routed database of the
+block the whole set took about 3.5 minutes.
+
+=============  =====================  =========================================  ==============================
+view           files                  how it is made                             use
+=============  =====================  =========================================  ==============================
+GDS            ``xsenc.gds``          copy of the flow's GDS, streamed by        chip assembly, DRC and LVS
+                                      KLayout from the final DEF
+                                      (``views-gds``)
+LEF            ``xsenc.lef``          ``write_abstract_lef                       chip floorplan and routing
+                                      -bloat_occupied_layers``, pins then put
+                                      in the team's order (``views-lef``)
+Liberty        ``xsenc_slow.lib``,    ``write_timing_model`` in one session      chip timing at each corner
+               ``xsenc_typ.lib``,     per corner, with that corner's SPEF and
+               ``xsenc_fast.lib``     the functional SDC without input drivers
+                                      (``views-liberty``)
+netlist        ``xsenc.v``            ``write_verilog`` without the fill cells   simulation, equivalence and
+                                      (``views-netlist``)                        flat timing
+power netlist  ``xsenc_pwr.v``        the same with ``-include_pwr_gnd``         LVS
+SPEF           ``xsenc_slow.spef``,   the final stage's extraction, with         flat timing
+               ``xsenc_typ.spef``,    ``C_UNIT`` set to 1.12, 1 and 0.88 pF
+               ``xsenc_fast.spef``    (``views-spef``)
+SDC            ``xsenc_func.sdc``,    ``write_sdc`` after each mode's SDC is     flat timing, and the block's
+               ``xsenc_shift.sdc``    read on the final database with the        own constraints for reference
+                                      slow corner's SPEF (``views-sdc``)
+=============  =====================  =========================================  ==============================
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+routes over the block on TopMetal2 only. Its signal pins are listed in
+the team's pin order of the section Outline and pins: samples, AXI4-Lite,
+stream and test, each group in its order along its edge, as
+``flow/pins.tcl`` gives it to the floorplan. Every bus runs from its
+highest bit to bit 0, and the supply pins ``VSS`` and ``VDD`` come last.
+``scripts/lef_pin_order.py`` puts the pins in that order, checks that the
+order holds every port bit of the top module exactly once, and checks the
+written LEF, and the target fails on any difference. The LEF carries no antenna figures, so your antenna check
+does not see the block's side of the nets that cross its edge. Place a
+diode (``sg13g2_antennanp``) beside each input pin of the block and beside
+each gate that its outputs drive, to avoid a violation in the chip's GDS.
+
+The timing models are written with no driving cell on any input, because
+``write_timing_model`` counts an input's driver into every arc from that
+pin. With the ``sg13g2_buf_4`` of the functional SDC left on the clock
+pins, the slow model's ``core_clk`` insertion delay grew by 0.285 ns and
+that of ``link_clk`` by 0.191 ns. The chip's own drivers take their place.
+Each corner is written in a session that has read that corner's Liberty
+alone, because with a second corner loaded the fast model takes the slow
+corner's clock-to-output and hides hold misses at the top.
+
+The SDC files are written by ``write_sdc`` rather than copied. The
+functional SDC picks the reference flop of each port budget from the
+clock arrivals of this layout, through a helper of the sign-off tool, and
+reads its variant from ``XSENC_SDC_VIEW``, so a copy would not read the same
+elsewhere. The written files hold the values that sign-off reads
+(variant ``signoff``), without the comments. The reasons for the
+exceptions are in the implementation guide, section Constraints, and what
+the chip needs of them is in Clocks and Resets above. To write the views
+with the ECO revision's budgets, set ``VIEWS_SDC_VIEW=eco``.

@@ -15,28 +15,12 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
   -multiple_clock -loops -generated_clocks
 set findings [split [string trim [utl::teeStringEnd]] \n]
 
-# Scan inputs on no net belong to the chains that are not stitched yet, so
-# they are counted apart. Every other finding fails.
-set open_scan_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach pin {SCD SCE} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
-      dict set open_scan_pins "[string map {\\ {}} [$inst getName]]/$pin" 1
-    }
-  }
-}
-set unstitched 0
+# Every finding fails
 set faults {}
 foreach line $findings {
   if {$line eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} continue
-  if {[dict exists $open_scan_pins [string trim $line]]} {
-    incr unstitched
-    continue
-  }
   lappend faults $line
 }
-puts "checks: $view: $unstitched scan inputs wait for chain stitching"
 if {[llength $faults]} {
   puts "checks: $view: [llength $faults] findings"
   foreach line [lrange $faults 0 29] {

@@ -1,6 +1,7 @@
 # Two-corner session
 
 source flow/openroad.tcl
+source flow/parasitics.tcl
 
 # Add the fast corner
 # The session set-up reads the slow Liberty alone. Hold is repaired and
@@ -63,4 +64,23 @@ proc report_sram_reads {stage title file_name} {
   }
   puts $out ""
   close $out
+}
+
+# Extract the routed parasitics for both corners
+# Extraction drops the router's patches from the database, so a session
+# that extracts never writes it back.
+proc extract_corner_parasitics {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $stem.spef
+  foreach scene {slow fast} {
+    write_corner_spef $stem $scene
+  }
+  puts "parasitics: extracted $stem.spef with slow and fast copies"
+}
+
+proc read_corner_parasitics {stem} {
+  foreach scene {slow fast} {
+    read_spef -corner $scene ${stem}_$scene.spef
+  }
 }

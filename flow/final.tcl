@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage repair
 
 # Write the hand-off views
 # The database and the DEF are written ahead of extraction, because
@@ -16,13 +16,8 @@ puts "final: wrote $build_dir/final.def, final.v and final.sdc"
 # Extract the routed parasitics
 # The extractor only writes the SPEF, so the timer reads it back for each
 # corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $build_dir/final.spef
-}
-puts "final: wrote and read $build_dir/final.spef"
+extract_corner_parasitics $build_dir/final
+read_corner_parasitics $build_dir/final
 
 set summary $report_dir/final_summary.txt
 file delete $summary

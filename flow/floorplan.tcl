@@ -177,35 +177,19 @@ proc place_edge_pins {pins edge from to} {
   puts "floorplan: [llength $pins] pins on the $edge edge from [format %.1f $from] to [format %.1f $to]"
 }
 
-proc bus {name msb} {
-  set bits {}
-  for {set bit $msb} {$bit >= 0} {incr bit -1} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
+source flow/pins.tcl
 
 # Samples, west edge, centred on the channel, north to south
-set sample_pins [concat [bus pix_data 23] pix_lval pix_fval]
 set sample_span [expr {10.0 * ([llength $sample_pins] - 1)}]
 place_edge_pins $sample_pins west [expr {$core_middle + $sample_span / 2.0}] [expr {$core_middle - $sample_span / 2.0}]
 
 # AXI4-Lite, north window, west to east
-set control_pins [concat \
-  [bus s_axil_awaddr 11] s_axil_awvalid s_axil_awready \
-  [bus s_axil_wdata 31] [bus s_axil_wstrb 3] s_axil_wvalid s_axil_wready \
-  [bus s_axil_bresp 1] s_axil_bvalid s_axil_bready \
-  [bus s_axil_araddr 11] s_axil_arvalid s_axil_arready \
-  [bus s_axil_rdata 31] [bus s_axil_rresp 1] s_axil_rvalid s_axil_rready \
-  irq axil_clk axil_rst_n]
 place_edge_pins $control_pins north $window_x0 $window_x1
 
 # Stream and link clock, east edge, upper half, north to south
-set stream_pins [concat [bus m_axis_tdata 31] m_axis_tvalid m_axis_tready m_axis_tlast link_clk link_rst_n]
 place_edge_pins $stream_pins east [expr {$core_y1 - 40.0}] [expr {$core_middle + 40.0}]
 
 # Test and core clock, south window, west to east
-set test_pins [concat test_mode scan_en [bus scan_in 7] [bus scan_out 7] core_clk core_rst_n]
 set test_span [expr {8.0 * ([llength $test_pins] - 1)}]
 set window_middle [expr {($window_x0 + $window_x1) / 2.0}]
 place_edge_pins $test_pins south [expr {$window_middle - $test_span / 2.0}] [expr {$window_middle + $test_span / 2.0}]

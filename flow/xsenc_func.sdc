@@ -51,7 +51,11 @@ if {$sdc_view ne "flow"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing models are written with XSENC_SDC_DRIVERS set to 0, because
+# write_timing_model would count the driving cell into every arc.
+if {![info exists ::env(XSENC_SDC_DRIVERS)] || $::env(XSENC_SDC_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
@@ -118,6 +122,11 @@ if {$sdc_view eq "flow"} {
   # to every domain is bounded by one link period instead of an edge pair of
   # two unrelated clocks.
   set_max_delay 8.0 -from [get_ports {test_mode scan_en}]
+
+  # Slew is held under 0.75 ns in the flow, about a tenth of the period,
+  # because nets that the repairs left at 1.7 ns moved by 0.5 ns of setup
+  # between the flow's parasitics and the extracted ones.
+  set_max_transition 0.75 [current_design]
 }
 
 # Reset pins

@@ -21,6 +21,11 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets
+# The tester holds every reset pin released while it shifts, since test_mode
+# passes the pins straight to the flops and a pulse would clear the chains.
+set_case_analysis 1 [get_ports {core_rst_n axil_rst_n link_rst_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -55,11 +60,6 @@ set_output_delay {*}$axil_outside -min 0.0 $axil_outputs
 set_output_delay {*}$link_outside -max 20.0 $link_outputs
 set_output_delay {*}$link_outside -min 0.0 $link_outputs
 
-# Reset pins
-# In shift the reset pins reach the flops straight through the bypass. They
-# are asynchronous to the tester clocks, so their paths are bounded in delay.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n link_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n axil_rst_n link_rst_n}]
 
 # Link crossings
 # The scan chains never cross a domain, and the tester clocks have no stated

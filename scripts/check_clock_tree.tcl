@@ -1,6 +1,7 @@
 # Clock tree check
 
 source flow/openroad.tcl
+source flow/parasitics.tcl
 set failures 0
 
 proc result {item ok detail} {
@@ -44,7 +45,8 @@ if {$stage eq "cts"} {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build_dir/check_clock_tree_$corner.spef
+  write_spef $build_dir/check_clock_tree.spef
+  write_corner_spef $build_dir/check_clock_tree $corner
   read_spef $build_dir/check_clock_tree_$corner.spef
 }
 sta::worst_slack_cmd max

@@ -327,6 +327,130 @@ foreach inst [$block getInsts] {
 }
 result "supply pins" [expr {$open_supplies == 0}] "$open_supplies supply pins on no net"
 
+# Scan chains
+# Each chain is followed from its scan_in port through buffers and SCD pins
+# to its scan_out port. Its flops must share one clock, traced back through
+# buffers and clock gates to a clock port.
+set scan_masters [dict values $scan_twin]
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk axil_clk link_clk}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc chain_loads {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
+      lappend loads [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend loads [list flop $inst]
+    } elseif {[is_buffer $inst]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[chain_loads $output]
+      }
+    }
+  }
+  return $loads
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      foreach pin {A CLK} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return none
+}
+
+proc scan_enable_reached {inst} {
+  set net [[$inst findITerm SCE] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "scan_en"}]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+set on_chain {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set problems {}
+  set length 0
+  set clocks {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set last ""
+  while {1} {
+    set loads [expr {$net eq "NULL" ? {} : [chain_loads $net]}]
+    if {[llength $loads] != 1} {
+      lappend problems "[llength $loads] scan loads after [expr {$last eq {} ? "scan_in\[$chain\]" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        lappend problems "ends on $object"
+      }
+      break
+    }
+    if {[dict exists $on_chain [$object getName]]} {
+      lappend problems "[$object getName] is on the chain twice"
+      break
+    }
+    dict set on_chain [$object getName] $chain
+    incr length
+    dict incr clocks [clock_root $object]
+    if {![scan_enable_reached $object]} {
+      lappend problems "[$object getName] has SCE off scan_en"
+    }
+    set last $object
+    set net [[$object findITerm Q] getNet]
+  }
+  if {$last ne "" && [string match {*.meta$_*} [$last getName]]} {
+    lappend problems "ends on the synchronizer first stage [$last getName]"
+  }
+  if {[dict keys $clocks] ne [list [lindex $chain_clocks $chain]]} {
+    lappend problems "flops by clock: $clocks, planned [lindex $chain_clocks $chain]"
+  }
+  result "scan chain $chain" [expr {![llength $problems] && $length > 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 2] "; "] : "$length flops on [lindex $chain_clocks $chain]"}]
+}
+set off_chain 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $on_chain [$inst getName]]} {
+    incr off_chain
+  }
+}
+result "scan coverage" [expr {$off_chain == 0}] "$off_chain scan flops on no chain"
+
 if {$failures > 0} {
   puts "check: $failures items failed"
   exit 1
