@@ -131,7 +131,7 @@ CLOCK_STAGE ?= cts
 CLOCK_CORNERS ?= slow typ fast
 export CLOCK_STAGE
 
-.PHONY: cts route repair final gds check-clock-tree
+.PHONY: cts route repair slew final gds check-clock-tree
 
 cts: place
 	$(call stage,cts,flow/cts.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/place.hash,$(OPENROAD) flow/cts.tcl)
@@ -142,8 +142,11 @@ route: cts
 repair: route
 	$(call stage,repair,flow/repair.tcl flow/extract.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/route.hash,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/repair.tcl)
 
-final: repair
-	$(call stage,final,flow/final.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/repair.hash,$(OPENROAD) flow/final.tcl)
+slew: repair
+	$(call stage,slew,flow/slew.tcl flow/extract_repair.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/repair.hash,$(OPENROAD) flow/extract_repair.tcl && $(OPENROAD) flow/slew.tcl)
+
+final: slew
+	$(call stage,final,flow/final.tcl flow/corners.tcl flow/parasitics.tcl $(OPENROAD_SETTINGS) $(BUILD)/slew.hash,$(OPENROAD) flow/final.tcl)
 
 # The GDS is streamed from the final DEF by the flow's own klayout script.
 # The technology file names its LEFs relative to the DEF's folder, so it is

@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-open_stage repair
+open_stage slew
 
 # Write the hand-off views
 # The database and the DEF are written ahead of extraction, because
