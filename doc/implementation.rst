@@ -380,8 +380,10 @@ IR drop
 The specification's 3% per rail covers the whole path from the chip's
 supply to the cells, and the drops of the chip and the block add. The
 block takes 1.0% of the supply per rail, measured from its TopMetal1 pins,
-and leaves 2.0% to the chip's TopMetal2 grid up to those pins. The block's
-IR check is held to its share.
+and leaves 2.0% to the chip's TopMetal2 grid up to those pins. The sign-off
+command holds the block to the specification's 3%, because the locked
+limits file sets it and a configuration cannot tighten a limit to another
+value there. The block's share is therefore read from the figures.
 
 A small share is enough for the block, because its supply pins run over
 the whole core. A rail between two via stacks is fed from both ends, so
@@ -390,8 +392,9 @@ its worst drop is ``j * h * P^2 * R_s / (8 * w)``, with current density
 resistance ``R_s`` = 0.135 ohm per square and rail width ``w`` = 0.44 um.
 Even at 100 mA/mm2 this is 0.08 mV, against 12 mV for 1.0% of 1.2 V. The
 strap pitch is therefore set by the macro grids and the chip's landing,
-not by the drop. The block's power and its static IR drop are not run
-yet.
+not by the drop. In the sign-off run of the second route the drop was
+0.09% on VDD (0.995 mV) and 0.11% on VSS (1.18 mV) at the slow corner (section Sign-off configuration gives the sources and the
+workload).
 
 
 Constraints
@@ -1076,23 +1079,77 @@ Every SRAM port led its flops at every corner, in the final database by
 0.110 ns at fast. The smallest leads belong to ``B_CLK`` of ``u_of1`` and
 ``A_CLK`` of ``u_pb3``.
 
+The first route's hold misses after extraction, its setup miss on the
+link side and the FIFO write enable's slew are closed in the second route
+by the repair stage on extracted parasitics. The tree stage's skew check
+at slow still reads over the limit on placement parasitics (0.673 ns in
+the first route, 0.608 ns in the second) and passes on the routed and
+extracted database.
+
+Results of the second routed run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second run used the stitched chains, the repair stage and the slew
+stage, on 4 threads in ``build/xsenc_scan`` (runs, Second route with scan
+chains). A clean clone of the same commit ran the flow in a folder of its
+own and wrote a final DEF and netlist identical to this run's, byte for
+byte. The flow's own figures, in ns, worst clock:
+
+=====================  ============  ============  ============  ============  ============
+figure                 tree, after   global route  routed,       after repair  after slew
+                       repair        after repair  extracted                   repair
+=====================  ============  ============  ============  ============  ============
+setup, slow, sign-off  +0.039        -0.070        +0.121        +0.663        +0.677
+view
+hold, slow             +0.090        +0.077        -0.005        +0.093        +0.093
+hold, fast             +0.080        +0.046        -0.031        +0.029        +0.029
+=====================  ============  ============  ============  ============  ============
+
+Up to the extracted route the slack is that of the flow's view, in which
+``scan_en`` and ``test_mode`` are timed with an 8 ns bound. After the
+repair stage that bound is missed by up to 0.598 ns on the ``scan_en`` tree
+into ``u_bp_coder`` and by 0.293 ns from ``test_mode``, because the tree's
+new buffers had no parasitics when they were sized. Sign-off holds both
+pins constant in each mode and does not time them, and at 20 MHz the
+tester has 50 ns, so this stays a weakness of the flow's guard and not a
+miss. The last two columns give the sign-off view.
+
+The tree stage inserted 1,487 hold buffers, the route stage 27 more and
+three rounds of antenna repair (120 diodes), the repair stage routed 188
+changed nets again and the slew stage 11. The clock tree check on the
+final database passed at every corner:
+
+==========  ================  ================  ================
+clock       slow              typ               fast
+==========  ================  ================  ================
+core_clk    2.086, 0.371      1.357, 0.260      0.951, 0.223
+axil_clk    1.458, 0.178      0.911, 0.120      0.601, 0.088
+link_clk    0.947, 0.541      0.612, 0.362      0.414, 0.255
+==========  ================  ================  ================
+
+(latest arrival and skew in ns, on the database of the repair stage)
+
 Open items
 ~~~~~~~~~~
 
-- Hold misses after extraction: 3 ``core_clk`` SRAM inputs (up to
-  -0.063 ns at slow) and 7 AXI4-Lite inputs into ``u_axil_regs`` (up to
-  -0.106 ns at fast). They need a hold repair on the
-  extracted parasitics of the routed database, with an incremental route,
-  or a margin at global route that the repair can finish.
-- On the tree stage, with placement parasitics, ``core_clk`` skew is
-  0.673 ns at the slow corner, and ``make check-clock-tree`` fails there.
-  The same tree measures 0.565 ns once routed and extracted. The earliest
-  sinks are the SRAM ports and the flops behind the ``dwt53`` clock gates.
-  The latest are about 190 flops in the north-east, along ``u_pb1`` and
-  next to ``u_of0``, whose leaf buffers hang on long branches of the last
-  trunk level. The tree builder balances the gated subtrees against the
-  free ones only coarsely, and the margin to the limit at slow is 35 ps.
-- The scan chains are not stitched yet, so ``SCD`` and ``SCE`` are still
-  on no net in the routed database.
-- The fast corner is timed with the same SPEF as the slow one. Sign-off
-  extracts minimum RC for it.
+- The flow's own bound on ``scan_en`` and ``test_mode`` is missed after
+  the repair stage, as described above.
+- Five SRAM input pins keep extracted slew over the macros' 0.595 ns at
+  slow (worst 0.712 ns at ``u_pb1`` ``A_DIN[31]``, an ``sg13g2_buf_2``
+  driving 420 um). ``repair_design`` in the slew stage sizes on its own
+  wire estimate and does not see it. A trial that sized the drivers of
+  every macro input over 0.5 ns by hand left hold at -0.071 ns at fast,
+  so it was not adopted.
+- One ``link_clk`` sink (``u_out_fifo.segment_last[10]``) hangs on a
+  level-3 net of 300 um and has 166 ps of clock slew at the typical corner
+  against sign-off's 150 ps.
+- On the tree stage, with placement parasitics, ``core_clk`` skew is over
+  0.6 ns at the slow corner. The earliest sinks are the SRAM ports and the
+  flops behind the ``dwt53`` clock gates, and the latest are flops in the
+  north-east along ``u_pb1`` and next to ``u_of0``, on long branches of the
+  last trunk level.
+- The density of metal and active fill is not checked by the sign-off run.
+  The kit's density deck, run once on the first route's GDS, found every
+  metal layer under its minimum (Metal1 25.7% to Metal5 12.2% against 35%)
+  and Activ at 32.4% against 35%, because the flow places fill cells but
+  no metal fill. Fill is left to the chip.

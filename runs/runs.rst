@@ -24,4 +24,8 @@ first route            cc5d29c  GDS        func setup      -0.637       -0.113  
 (sign-off timing                           -0.169 at slow  (func,       at fast                   
 of the routed                                              slow)
 database)
+second route           20403ab  GDS,       setup +0.677    0            +0.029   0         0      2,778,772 core    Second route with scan chains
+(scan chains, repair,           sign-off   (sign-off                    at fast                   (with macros)
+slew stage; verdict                        view)
+FAIL on clock slew)
 =====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
