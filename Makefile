@@ -194,7 +194,11 @@ check-clock-tree: $(CLOCK_STAGE)
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/xsenc
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff layout-picture
+
+# Picture of the final GDS for the run records (runs/final_layout.png)
+layout-picture: gds
+	KLAYOUT_LYP=$(PLATFORM_DIR)/sg13g2.lyp $(PYTHON) scripts/layout_picture.py $(BUILD)/xsenc.gds runs/final_layout.png 1600
 
 signoff:
 	@mkdir -p $(BUILD)/logs; \

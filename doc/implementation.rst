@@ -1134,15 +1134,43 @@ Open items
 
 - The flow's own bound on ``scan_en`` and ``test_mode`` is missed after
   the repair stage, as described above.
-- Five SRAM input pins keep extracted slew over the macros' 0.595 ns at
-  slow (worst 0.712 ns at ``u_pb1`` ``A_DIN[31]``, an ``sg13g2_buf_2``
-  driving 420 um). ``repair_design`` in the slew stage sizes on its own
-  wire estimate and does not see it. A trial that sized the drivers of
-  every macro input over 0.5 ns by hand left hold at -0.071 ns at fast,
-  so it was not adopted.
-- One ``link_clk`` sink (``u_out_fifo.segment_last[10]``) hangs on a
-  level-3 net of 300 um and has 166 ps of clock slew at the typical corner
-  against sign-off's 150 ps.
+- In the second route and in the clean-checkout run, five SRAM input pins
+  kept extracted slew over the macros' 0.595 ns at slow (worst 0.712 ns at
+  ``u_pb1`` ``A_DIN[31]``, an ``sg13g2_buf_2`` driving 420 um), and one
+  ``link_clk`` sink (``u_out_fifo.segment_last[10]``), hung on a level-3
+  net 273 um from its buffer, had 166 ps of clock slew at the typical
+  corner against sign-off's 150 ps. The slew stage now buffers both (next
+  section); a partial sign-off run on its result passed both checks, but
+  no full run has been made with it.
+
+Slew stage
+~~~~~~~~~~
+
+The slew stage (``flow/slew.tcl``) works on the repaired database with
+its extracted parasitics at both corners. ``repair_design`` sizes on its
+own wire estimate and does not see the extracted slew, so two steps come
+before it, each decided on the extracted slew:
+
+- Every SRAM input over 0.48 ns at slow (the macros' limit is 0.595 ns)
+  gets one ``sg13g2_buf_2`` just outside the macro edge nearest its pins,
+  one buffer for each net and macro. The long wire then ends on a standard
+  cell input (limit 2.5 ns) and the buffer drives the macro pin over a few
+  microns. A pin with under 1 ns of setup slack would be left unbuffered
+  and reported; in the second route every such pin had over 3 ns, and the
+  buffer's delay adds to hold slack. A first trial that sized the drivers
+  instead left hold at -0.071 ns at fast and was not adopted.
+- Every register clock pin over 0.15 ns at slow gets an ``sg13g2_buf_8``
+  beside the register. The tree builder hangs a few registers on upper
+  level nets; the one over the limit read 0.211 ns at slow, where every
+  leaf register reads under 0.1 ns. The new net is marked as a clock net.
+
+Only new and resized cells are legalized, the changed nets lose their
+wires and are routed again, and antenna repair and fill follow as in the
+repair stage. On the second route's repaired database the stage inserted
+45 SRAM-input buffers and 2 clock buffers and routed 101 nets again with
+0 violations; sign-off's ``timing``, ``clocks`` and ``electrical`` groups
+then passed, with hold at +0.013 ns (from +0.029 ns) and the worst SRAM
+input at 0.568 ns (runs, Sign-off run from a clean checkout).
 - On the tree stage, with placement parasitics, ``core_clk`` skew is over
   0.6 ns at the slow corner. The earliest sinks are the SRAM ports and the
   flops behind the ``dwt53`` clock gates, and the latest are flops in the

@@ -28,4 +28,12 @@ second route           20403ab  GDS,       setup +0.677    0            +0.029  
 (scan chains, repair,           sign-off   (sign-off                    at fast                   (with macros)
 slew stage; verdict                        view)
 FAIL on clock slew)
+clean checkout         a30f8e4  GDS,       setup +0.667    0            +0.032   0         0      1,100,290 cell    Sign-off run from a clean
+(make signoff from an           sign-off   (sign-off                    at fast                   (sign-off)        checkout
+empty folder; verdict                      view)
+OPEN)
+slew trial (new slew   this     slew       setup +0.677    0            +0.013   --        0      not recorded      Sign-off run from a clean
+stage on the second    commit   stage,     (partial run:                at fast                                     checkout, last section
+route's repaired                final      timing, clocks,
+database; partial run)                     electrical)
 =====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
