@@ -32,8 +32,8 @@ clean checkout         a30f8e4  GDS,       setup +0.667    0            +0.032  
 (make signoff from an           sign-off   (sign-off                    at fast                   (sign-off)        checkout
 empty folder; verdict                      view)
 OPEN)
-slew trial (new slew   this     slew       setup +0.677    0            +0.013   --        0      not recorded      Sign-off run from a clean
-stage on the second    commit   stage,     (partial run:                at fast                                     checkout, last section
-route's repaired                final      timing, clocks,
-database; partial run)                     electrical)
+slew trial (new slew   604aa19  slew       setup +0.677    0            +0.013   --        0      not recorded      Sign-off run from a clean
+stage on the second             stage,     (partial run)                at fast                                     checkout, last section
+route's repaired                final
+database)
 =====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
