@@ -18,8 +18,22 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# Map arrays to registers one element at a time
+# The slang front end turns every unpacked array into a memory. Left to the
+# generic memory passes, the write ports of an array written element by
+# element in a generate loop are merged into wide words, and the flops are
+# then named after word and bit of that wider word (product_offset[1][3]
+# would hold element 4). Mapping each memory to registers here names every
+# flop array[element][bit], as in the RTL.
+yosys proc
+memory_map
+
 # Generic synthesis
-synth -top $design -run :fine
+# State machines keep their encoding, because a recoded state register
+# loses its name. The recoded b_stage of dwt53 (one hot, two of its flops
+# unnamed) left the proof against the RTL unable to pair word_level of
+# cg_gather, which registers a function of it.
+synth -top $design -run :fine -nofsm
 synth -top $design -run fine: -noabc
 
 # Keep register names through mapping
