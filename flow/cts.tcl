@@ -41,6 +41,142 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Move far sinks and buffers to a nearer net of the same tree level
+# The clustering leaves a few registers on a buffer far away. In the routed
+# database of commit a30f8e4 a core_clk register hung 447 um from its leaf
+# buffer and a link_clk register 273 um from a level-3 buffer, and their
+# clock pins read 0.155 and 0.211 ns of slew at slow, where every other pin
+# read under 0.10 ns. The same happens one level up: in a trial tree two
+# leaf buffers in the north-east corner hung 860 um from their parent and
+# arrived 0.46 ns after it, which made the latest core_clk sinks. A
+# register more than far_sink from its driver, or a tree buffer more than
+# far_node (the trunk's buffer spacing), moves to the nearest net of the
+# same tree, at the same depth, that drives fewer than 8 cells and stands
+# at most half as far, so it keeps the arrival of its level. Where none
+# does, a register more than far_own away gets a copy of its own buffer
+# beside it, fed from the same parent net.
+set far_sink 100.0
+set far_node 300.0
+set far_own 200.0
+
+# A tree is named by the net of its first buffer below the clock's root
+# or gate, because the register and gate trees of core_clk share a root
+proc tree_position {net} {
+  set depth 0
+  set first [$net getName]
+  while {1} {
+    set driver [driver_of $net]
+    if {[llength [$net getBTerms]] || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [list $first $depth]
+    }
+    set first [$net getName]
+    set net [[$driver findITerm A] getNet]
+    incr depth
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_tree_buffer {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm X] getNet]
+  return [expr {$output ne "NULL" && [$output getSigType] eq "CLOCK"}]
+}
+
+# Loads of a tree net that may move, with the distance each may stand
+proc movable_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name eq "CLK" && ![string match *lgcp* [[$inst getMaster] getName]]} {
+      lappend loads [list $iterm $::far_sink]
+    } elseif {$pin_name eq "A" && [is_tree_buffer $inst]} {
+      lappend loads [list $iterm $::far_node]
+    }
+  }
+  return $loads
+}
+
+proc distance {first second} {
+  lassign [$first getAvgXY] found first_x first_y
+  lassign [$second getAvgXY] found second_x second_y
+  return [expr {(abs($first_x - $second_x) + abs($first_y - $second_y)) / double($::dbu)}]
+}
+
+set levels {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  dict lappend levels [tree_position $net] $net
+}
+set moved 0
+set split 0
+dict for {position nets} $levels {
+  foreach net $nets {
+    set driver_pin [[driver_of $net] findITerm X]
+    foreach entry [movable_loads $net] {
+      lassign $entry load limit
+      set gap [distance $driver_pin $load]
+      if {$gap <= $limit} continue
+      set load_name [[$load getInst] getName]
+      set best ""
+      foreach other $nets {
+        if {$other eq $net || [llength [$other getITerms]] > 8} continue
+        set other_gap [distance [[driver_of $other] findITerm X] $load]
+        if {$other_gap < $gap / 2 && ($best eq "" || $other_gap < $best_gap)} {
+          set best $other
+          set best_gap $other_gap
+        }
+      }
+      if {$best ne ""} {
+        $load disconnect
+        $load connect $best
+        puts [format "cts: %s moved from %s (%.0f um) to %s (%.0f um)" $load_name [$net getName] $gap \
+          [$best getName] $best_gap]
+        incr moved
+        continue
+      }
+
+      # Give a register a buffer of its own, fed like its old one
+      if {$limit == $far_node || $gap <= $far_own} continue
+      set leaf [driver_of $net]
+      set parent [[$leaf findITerm A] getNet]
+      if {[llength [$parent getITerms]] > 8} {
+        puts [format "cts: %s stays %.0f um from its clock buffer, no room at its level" $load_name $gap]
+        continue
+      }
+      set name [$leaf getName]_far_$split
+      set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+      set far_net [odb::dbNet_create $block ${name}_net]
+      $far_net setSigType CLOCK
+      lassign [$load getAvgXY] found load_x load_y
+      $buffer setLocation $load_x $load_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $far_net
+      $load disconnect
+      $load connect $far_net
+      puts [format "cts: %s, %.0f um from %s, gets %s fed from %s" $load_name $gap [$net getName] $name \
+        [$parent getName]]
+      incr split
+    }
+  }
+}
+puts "cts: $moved far sinks and buffers moved, $split registers given a buffer of their own"
+estimate_parasitics -placement
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
@@ -66,15 +202,6 @@ proc clock_arrival {iterm} {
 proc clock_iterm {inst} {
   set iterm [$inst findITerm CLK]
   return [expr {$iterm eq "NULL" ? "" : $iterm}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # The clock input of a buffer, an inverter or a clock gate
@@ -250,7 +377,17 @@ estimate_parasitics -placement
 # Repair hold at both corners
 # The SRAM address, data and mask inputs need about 1 ns of hold at the slow
 # corner, so most of the delay cells land in front of the macros. The margin
-# of 0.1 ns covers the move from placement to routed parasitics.
+# of 0.1 ns covers the move from placement to routed parasitics. The long
+# SRAM input nets are ended on a buffer first, because the sharper edge at
+# the pin raises the macro's hold requirement (a trial that buffered them
+# after hold repair lost 0.1 ns of hold), and once more after it for the
+# nets that the delay chains made long, with a last hold repair for those.
+end_sram_inputs cts 80 0.48
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+estimate_parasitics -placement
+end_sram_inputs cts 80 0.48
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 estimate_parasitics -placement
 
@@ -267,6 +404,15 @@ report_checks -path_delay min_max -scenes slow -group_path_count 5 -endpoint_pat
   -format full_clock_expanded > $report_dir/cts_worst_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock_expanded >> $report_dir/cts_worst_paths.txt
+
+# Report the slowest clock pins
+set clock_slews {}
+foreach pin [get_pins -hierarchical */CLK] {
+  lappend clock_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $clock_slews] 0 4] {
+  puts [format "cts: clock pin slew %.3f ns at %s" {*}$entry]
+}
 report_design_area
 
 save_stage cts

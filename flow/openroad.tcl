@@ -26,6 +26,15 @@ proc open_stage {stage} {
   read_db $::build_dir/$stage.odb
   read_constraints flow/xsenc_func.sdc flow
   source $::platform_dir/setRC.tcl
+
+  # Estimate clock wires on the routed clock nets' layers
+  # The platform estimates clock wires at 2.49 ohm and 0.145 fF per um.
+  # The routed clock nets of commit a30f8e4 ran 79 mm on Metal2, 146 mm on
+  # Metal3, 32 mm on Metal4 and 19 mm on Metal5, which averages 1.66 ohm and
+  # 0.170 fF per um. With the platform's figures the tree stage read 0.608
+  # ns of core_clk skew where the routed database read 0.373 ns, and 0.487
+  # ns with these.
+  set_wire_rc -clock -resistance 1.664e-3 -capacitance 1.704e-4
 }
 
 # Write the database of this stage, whole or not at all
