@@ -40,13 +40,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair slew, setup and hold
-# The margins are small, because the parasitics are those of sign-off's
-# corners. The fillers come out first to leave room for new cells.
+# The setup margin is small, because the parasitics are those of sign-off's
+# corners. The hold margin of 0.06 ns covers the rerouting of the changed
+# nets here and in the slew stage, which took up to 0.019 ns of hold slack
+# in earlier routes. The fillers come out first to leave room for new cells.
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+end_sram_inputs repair 80 0.48
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
+end_sram_inputs repair 80 0.48
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
 
 # Legalize the new and resized cells only
 # Every other cell is locked, so its wires stay valid.

@@ -9,115 +9,17 @@ set summary $report_dir/slew_summary.txt
 file delete $summary
 
 # Time the repaired design on its extracted parasitics
-# Hold repair in the repair stage drove some SRAM data pins through delay
-# cells on nets that had no parasitics yet, and their slew came out over the
-# macros' 0.595 ns limit once routed. With every net extracted,
-# repair_design sees them.
+# New nets of the repair stage had no parasitics of their own when it
+# judged them. With every net extracted, repair_design sees them all.
 read_corner_parasitics $build_dir/repair
 report_slack slew "Repaired, extracted, before slew repair" $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/slew_before.rpt
 
 # Buffer SRAM inputs whose extracted slew is near the macros' limit
-# The macros' Liberty limits input slew to 0.595 ns at the slow corner. Long
-# nets from the logic to the bottom edge reach 0.71 ns once extracted, and
-# repair_design judges them on its own estimate and leaves them. Each net
-# whose extracted slew at an SRAM input exceeds the target gets one buffer
-# beside that macro's pins, so the long wire ends on a standard-cell input
-# (limit 2.5 ns) and the macro pin is driven over a few microns. These pins
-# had over 3 ns of setup slack in the second route (a pin with under 1 ns
-# is left alone), and the buffer's delay adds to their hold slack.
+# The tree and repair stages end every long SRAM input net on a buffer at
+# the macro, judged on their own parasitics. Here every net is extracted,
+# and a pin still over 80% of the 0.595 ns limit gets its buffer now.
 set sram_slew_target 0.48
-set sram_slew_setup_floor 1.0
-
-proc buffer_sram_inputs {target} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set groups {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      set slew [get_property $pin slew_max]
-      if {$slew <= $target} continue
-      # The buffer costs a few hundred picoseconds: leave a pin with little
-      # setup slack to the report
-      set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
-      if {$path ne "" && [get_property $path slack] < $::sram_slew_setup_floor} {
-        puts [format "slew: %s at %.3f ns left unbuffered, setup slack %.3f ns" \
-          [get_full_name $pin] $slew [get_property $path slack]]
-        continue
-      }
-      dict lappend groups [list [$net getName] [$inst getName]] [list $pin $iterm $slew]
-    }
-  }
-  set count 0
-  dict for {key members} $groups {
-    lassign $key net_name inst_name
-    set inst [$block findInst $inst_name]
-    set box [$inst getBBox]
-    # Place the buffer just outside the macro edge nearest its pins
-    set x 0.0
-    set y 0.0
-    set pins {}
-    foreach member $members {
-      lassign $member pin iterm slew
-      lappend pins $pin
-      set pin_box [$iterm getBBox]
-      set x [expr {$x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-      set y [expr {$y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-      puts [format "slew: %s at %.3f ns, buffered" [get_full_name $pin] $slew]
-    }
-    set x [expr {$x / [llength $members]}]
-    set y [expr {$y / [llength $members]}]
-    set gap [expr {3.0 * $dbu}]
-    set edges [list \
-      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
-      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
-      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]]
-    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
-    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    if {[llength $pins] == 1} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
-        -buffer_name sram_slew -net_name sram_slew_net
-    } else {
-      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location $location \
-        -buffer_name sram_slew -net_name sram_slew_net
-    }
-    incr count
-  }
-  puts "slew: $count buffers at SRAM inputs over $target ns"
-}
-
-# Buffer register clock pins far out on a trunk net
-# The tree builder hangs a few registers on upper-level nets, hundreds of
-# microns from the buffer. One of those (a link_clk register 273 um from a
-# level-3 buffer) read 166 ps of clock slew at the typical corner, over the
-# 150 ps limit, and 212 ps at the slow corner, where every leaf register
-# reads under 100 ps. Each register clock pin over the target at the slow
-# corner gets its own buffer of the tree's kind beside it.
-set clock_slew_target 0.15
-
-proc buffer_far_clock_pins {target} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $target} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set location [lmap v [$inst getLocation] {expr {$v / double([$block getDbUnitsPerMicron])}}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location $location \
-      -buffer_name clock_slew -net_name clock_slew_net
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    $net setSigType CLOCK
-    puts [format "slew: clock pin %s at %.3f ns, buffered on %s" [get_full_name $pin] $slew [$net getName]]
-    incr count
-  }
-  puts "slew: $count buffers at register clock pins over $target ns"
-}
 
 # Note where every net's pins stand
 proc net_pins {} {
@@ -146,8 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair slew, capacitance and fanout only
 remove_fillers
 global_route -start_incremental
-buffer_sram_inputs $sram_slew_target
-buffer_far_clock_pins $clock_slew_target
+end_sram_inputs slew 1e9 $sram_slew_target
 repair_design
 
 # Legalize the new and resized cells only
