@@ -118,10 +118,17 @@ set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[7]}]
 
 if {$sdc_view eq "flow"} {
   # The flow leaves the test controls free so that shift paths get hold
-  # repair. Both are static while core_clk and link_clk run, so their setup
-  # to every domain is bounded by one link period instead of an edge pair of
-  # two unrelated clocks.
-  set_max_delay 8.0 -from [get_ports {test_mode scan_en}]
+  # repair. They change only under the tester, which runs every clock at 20
+  # MHz and drives its inputs up to 20 ns after an edge (the shift mode's
+  # input budget). A scan_en change must reach every scan flop and clock
+  # gate before the next edge less the shift mode's 1.5 ns of setup
+  # uncertainty, so both are bounded to 50 - 20 - 1.5 = 28.5 ns instead of
+  # an edge pair of two unrelated clocks. test_mode is held for a whole test.
+  set tester_period 50.0
+  set tester_input_delay 20.0
+  set shift_setup_uncertainty 1.5
+  set_max_delay [expr {$tester_period - $tester_input_delay - $shift_setup_uncertainty}] \
+    -from [get_ports {test_mode scan_en}]
 
   # Slew is held under 0.75 ns in the flow, about a tenth of the period,
   # because nets that the repairs left at 1.7 ns moved by 0.5 ns of setup
