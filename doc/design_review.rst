@@ -11,18 +11,22 @@ the same kind of cases through the specification, the interface
 description and the microarchitecture. Every fix now stands in those
 documents or in the implementation guide, except where a row says open.
 
-The last column names what has run and what has not. The bench runs are
-those of the first landing, which all passed on the RTL as it stood
-before ``N_CAND`` was set to 8 and before the reset-ordering fault that
-the formal check found in ``out_fifo`` was fixed. They must pass again on
-the current RTL. The placed figures come from the first placed run, at
-``N_CAND`` = 8 with ideal clocks and placement parasitics. The clock tree,
-routing, gate simulation, the crossing check and sign-off timing have not
-run yet.
+The last column names the run that covers each row and says what is still
+open. Bench runs, gate simulation, the crossing check and sign-off timing
+are those of the sign-off run from a clean checkout of a30f8e4, which
+carries the RTL frozen at cc5d29c with ``N_CAND`` = 8 (runs, Sign-off run
+from a clean checkout). In that run the sign-off check ``bench`` passes
+all twelve bench runs on the RTL, and ``gatesim`` passes each of them on
+the synthesized and on the final netlist, without delays, from three
+random start states and from all ones, so a bench run named in a row has
+passed on the RTL and on both netlists. The bench runs of the first
+landing, at ``N_CAND`` = 16 and before the ``out_fifo`` reset fix, are
+superseded. Placed figures with ideal clocks come from the first placed
+run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 38 32 16
+   :widths: 6 8 32 28 26
 
    * - id
      - severity
@@ -41,8 +45,9 @@ run yet.
        window keeps three partly lifted values per quad of the previous
        odd row.
      - Model self-test: the impulse test at every row and column offset
-       around a quad and the exact round trip pass. Bench run ``borders``
-       codes impulse frames against the model and passes.
+       around a quad and the exact round trip pass. Clean-checkout sign-off
+       run of a30f8e4: bench run ``borders`` codes impulse frames against
+       the model and passes.
    * - DR-2
      - high
      - Even and odd FIFO words are written in one core cycle, so a single
@@ -53,8 +58,14 @@ run yet.
        at most once per cycle. The reader alternates between the banks.
      - Formal check of the pointers: 40 bounded steps pass at full size.
        The unbounded proof did not finish within an hour, so the proof is
-       open. Bench run ``fifo_drift`` (BUDGET 991, ``link_clk`` drifting)
-       passes.
+       open. Clean-checkout sign-off run of a30f8e4: bench run
+       ``fifo_drift`` (BUDGET 991, ``link_clk`` at 8.0768 ns with 0.03 ns
+       of wobble against ``core_clk`` at 8.0808 ns) passes. The
+       ``crossings`` check passes the pointer synchronizers (item
+       ``synchroniser/u_out_fifo.write_gray_even``, 40 crossings in both
+       directions, and ``synchroniser/u_out_fifo.queue_write_gray``, 12).
+       That check reads structure only, so Gray coding rests on the bench
+       and the bounded proof.
    * - DR-3
      - high
      - ``axil_clk`` comes from the chip's divider and reaches its pin 0.2
@@ -69,10 +80,15 @@ run yet.
        latency, because sign-off rejects a source latency on a generated
        clock. The ``axil_clk`` tree is built 0.4 ns shorter than
        ``core_clk`` to centre the window.
-     - First placed run, ideal clocks: both directions reported, hold from
-       ``core_clk`` to ``axil_clk`` at -0.181 ns, to be repaired after the
-       clock tree. ``signoff run --early`` passes its constraint checks.
-       Sign-off timing after routing: not run yet.
+     - Clean-checkout sign-off run of a30f8e4: the ``slack`` check passes
+       setup and hold in ``func`` at every corner, timed with 0.85 ns of
+       hold uncertainty from ``core_clk`` to ``axil_clk`` and 1.042 ns of
+       setup uncertainty from ``axil_clk`` to ``core_clk``. The worst hold
+       path from ``core_clk`` to ``axil_clk`` has +0.040 ns at fast
+       (``event_second[2]`` to ``irq``). The ``axil_clk`` tree arrives
+       0.50 ns before ``core_clk`` at slow (mean 1.359 against 1.856 ns).
+       Six bench runs apply ``axil_clk`` 0.8 ns late and pass. The first
+       placed run had read -0.181 ns of hold with ideal clocks.
    * - DR-4
      - high
      - The plan had no slice header. A standard parser expects SLH after
@@ -80,8 +96,9 @@ run yet.
        and rejects the frame.
      - An SLH before precinct 0 and every eighth precinct after it, its
        6 bytes counted inside that precinct's segment.
-     - The model decoder parses every frame while the vectors are made,
-       and every bench run compares the stream word for word and passes.
+     - The model decoder parses every frame while the vectors are made.
+       Clean-checkout sign-off run of a30f8e4: all twelve bench runs
+       compare the stream word for word and pass.
    * - DR-5
      - high
      - A reset of one side of the output FIFO left the other side's
@@ -92,10 +109,13 @@ run yet.
        Each reset reaches the other side through a reset synchronizer and
        clears both sides, and neither side leaves reset before the other
        has seen it.
-     - Bench runs ``reset_core``, ``reset_axil``, ``reset_link``,
-       ``reset_all`` and ``reset_sweep`` pass. The formal check holds the
-       resets at their minimum length (40 bounded steps) and found a
-       reset-ordering fault in ``out_fifo``, since fixed.
+     - Clean-checkout sign-off run of a30f8e4: bench runs ``reset_core``,
+       ``reset_axil``, ``reset_link``, ``reset_all`` and ``reset_sweep``
+       pass. The ``crossings`` check passes the reset handshake of the FIFO
+       (item ``synchroniser/u_out_fifo.core_stop``, 4 crossings). The
+       formal check holds the resets at their minimum length (40 bounded
+       steps) and found a reset-ordering fault in ``out_fifo``, since
+       fixed.
    * - DR-6
      - high
      - The histograms were never cleared after reset, power-up or scan
@@ -104,8 +124,10 @@ run yet.
      - Both histograms are cleared (384 writes each) after ``core_rst_n``
        is released, before a frame is accepted. A frame that starts during
        the clear is skipped with FRAME_SKIPPED.
-     - Bench run ``reset_core`` (a core reset during scoring) passes. Gate
-       simulation from random and all-ones starts: not run yet.
+     - Clean-checkout sign-off run of a30f8e4: bench run ``reset_core`` (a
+       core reset during scoring) passes, and ``gatesim`` passes every
+       bench run from three random starts and from all ones, on the
+       synthesized and the final netlist.
    * - DR-7
      - high
      - With ``m_axis_tready`` low for more than about 6,400 core cycles at
@@ -114,8 +136,10 @@ run yet.
      - Before each precinct the coder checks that the FIFO has room for
        the whole budget. If it has not, the rest of the frame is dropped
        with OVERRUN and ``irq``. The budget is capped at 991 words.
-     - Bench run ``backpressure`` (``tready`` low for 9,000 cycles, checked
-       against the model's rule for a dropped frame) passes.
+     - Clean-checkout sign-off run of a30f8e4: bench run ``backpressure``
+       (``tready`` held low until a frame overruns and keeps 3 of its 5
+       segments, checked against the model's rule for a dropped frame)
+       passes.
    * - DR-8
      - medium
      - The stream has no TKEEP, so a precinct that ends inside a word
@@ -124,8 +148,8 @@ run yet.
      - The budget is in 32-bit words, and every segment is exactly
        BUDGET words. A precinct that carries header bytes is shortened by
        them.
-     - Every bench run checks that each packet is BUDGET words long, and
-       all pass.
+     - Every bench run checks that each packet is BUDGET words long.
+       Clean-checkout sign-off run of a30f8e4: all twelve pass.
    * - DR-9
      - medium
      - The header needs the frame height before the frame ends, and the
@@ -137,8 +161,9 @@ run yet.
        each with a status bit. WIDTH is even, 64 to 2,048. Settings are
        copied once per frame, and the minimum vertical blanking is 2,200
        cycles.
-     - Bench runs ``frame_size`` (long and short lines and frames) and
-       ``workload`` (minimum blanking) pass.
+     - Clean-checkout sign-off run of a30f8e4: bench runs ``frame_size``
+       (long and short lines and frames) and ``workload`` (minimum
+       blanking) pass.
    * - DR-10
      - medium
      - A budget below the fully truncated precinct (127 bytes at width
@@ -148,8 +173,9 @@ run yet.
        same. The plan gave no outcome.
      - A legal budget range with clamped writes and CLAMPED, legal reset
        values (BUDGET 480), and a fallback at full truncation with NO_FIT.
-     - Bench runs ``budget`` (BUDGET 36 and 991, and NO_FIT) and
-       ``registers`` (writes of 0, 35, 992 and 1,023, clamped) pass.
+     - Clean-checkout sign-off run of a30f8e4: bench runs ``budget``
+       (BUDGET 36 raised at width 1,920, BUDGET 991, and a frame that sets
+       NO_FIT) and ``registers`` (clamped writes) pass.
    * - DR-11
      - medium
      - The courtyard was 427 x 540 um for about 12,000 cells, over 100%
@@ -158,7 +184,10 @@ run yet.
        3,600 um outline, which makes the courtyard 877 x 540 um.
      - First placed run: at the 3,957.6 um outline the courtyard is
        1,005 x 540 um, cells cover 41% of it, and the global-route
-       estimate has no overflow. The CI floorplan check passes.
+       estimate has no overflow. The CI floorplan check passes. The
+       trimmed placement (3,880.8 um core) and the first route had no
+       global-route overflow. Clean-checkout sign-off run of a30f8e4: the
+       ``routing`` check finds 0 violations and 0 open nets.
    * - DR-12
      - medium
      - The early-clock rule covered only the line and precinct SRAMs. The
@@ -167,10 +196,13 @@ run yet.
      - The rule covers all 12 macros and both ports of the two-port
        macros, at every corner. Each macro clock pin is tapped one level
        above the leaves of its capture flops.
-     - First placed run, ideal clocks: the DOUT paths of all 12 macros,
-       by name, have +0.50 to +0.81 ns, and the farthest capture flop is
-       73 um away. The same report and the skew script after the clock
-       tree: not run yet.
+     - Clean-checkout sign-off run of a30f8e4: the flow's routed report
+       lists the DOUT paths of all 12 macros by name, with +0.776 to
+       +0.955 ns of setup slack at slow. The clock tree check passes at
+       every corner, with each macro clock pin 0.041 to 0.406 ns ahead of
+       its flops at slow, and the ``slack`` check passes setup at every
+       corner. The first placed run, with ideal clocks, had +0.50 to
+       +0.81 ns.
    * - DR-13
      - medium
      - Sizing the outline from the synthesized area counts flops before
@@ -180,8 +212,9 @@ run yet.
        limit stays at twice the estimate, as a ceiling for synthesis
        settings, and the project's own count steers ``N_CAND`` towards
        31,000.
-     - The CI floorplan check reads 52.0% after scan replacement in the
-       first placed run, and passes.
+     - The floorplan check reads 52.0% after scan replacement in the first
+       placed run and 52.00% in the clean-checkout sign-off run of
+       a30f8e4, and passes.
    * - DR-14
      - high
      - During a core reset alone, ``link_tx`` holds a mid-packet beat with
@@ -196,9 +229,9 @@ run yet.
        packet, one beat with ``tdata`` 0 and ``tlast`` 1 follows before
        anything of the next frame (interface description, section
        Resets).
-     - Bench run ``reset_core`` (a waiting beat with ``tready`` low, and
-       ``tvalid`` low in mid-packet) passes, and its checker holds every
-       waiting beat stable.
+     - Clean-checkout sign-off run of a30f8e4: bench run ``reset_core`` (a
+       waiting beat with ``tready`` low, and ``tvalid`` low in mid-packet)
+       passes, and its checker holds every waiting beat stable.
    * - DR-15
      - high
      - ``axil_rst_n`` is asserted asynchronously while the core runs. The
@@ -216,10 +249,14 @@ run yet.
        after the far side has stopped reading them. The minimum reset
        lengths include this handshake (interface description, section
        Resets).
-     - Bench runs ``reset_axil`` (resets at random times and around a frame
-       start) and ``reset_sweep`` pass. A sweep of ``axil_rst_n`` over
-       each ``core_clk`` cycle around ``frame_accept`` and the crossing
-       check of the reset paths: not run yet.
+     - Clean-checkout sign-off run of a30f8e4: bench runs ``reset_axil``
+       (resets at random times and at a frame start) and ``reset_sweep``
+       pass. The ``crossings`` check passes the reset inputs (item
+       ``reset/core_rst_n``, the six flops of the three reset
+       synchronizers) and finds 0 crossings without an entry. Open: a
+       sweep of ``axil_rst_n`` over each ``core_clk`` cycle around
+       ``frame_accept``. ``reset_sweep`` steps only ``core_rst_n`` and
+       ``link_rst_n`` around the first beat, 8 ns at a time.
    * - DR-16
      - high
      - The lowest legal budget was the fully truncated precinct alone, but
@@ -231,8 +268,9 @@ run yet.
      - BMIN(W) includes the largest header that a precinct can carry
        (132 bytes) and the 6-byte precinct header. At frame acceptance the
        budget is raised to BMIN(WIDTH) and BUDGET_RAISED is set.
-     - Bench run ``budget`` (BMIN(64) at width 1,920, and a one-precinct
-       frame at BMIN(64)) passes.
+     - Clean-checkout sign-off run of a30f8e4: bench run ``budget``
+       (BMIN(64) at width 1,920, raised with BUDGET_RAISED, and a
+       one-precinct frame at BMIN(64)) passes.
    * - DR-17
      - medium
      - The set height is 1,080 lines, but ``pix_fval`` falls after 540.
@@ -244,9 +282,9 @@ run yet.
      - A frame start is skipped with FRAME_SKIPPED while filler is owed.
        Filler precincts wait for FIFO room and are never dropped for lack
        of it.
-     - Bench run ``frame_size`` (a frame of 3 of 12 lines whose filler is
-       still owed at the next frame start, which is skipped whole)
-       passes.
+     - Clean-checkout sign-off run of a30f8e4: bench run ``frame_size`` (a
+       frame of 3 of 12 lines whose filler is still owed at the next frame
+       start, which is skipped whole) passes.
    * - DR-18
      - medium
      - At ``N_CAND`` = 8 the allocator makes two passes over the 384 bins,
@@ -260,9 +298,10 @@ run yet.
      - The second pass takes each count as the difference between the
        sums of its bin and of the bin above (microarchitecture, section
        Allocation, coding and packing).
-     - Not run yet, because the bench runs were at ``N_CAND`` = 16. A bench
-       run at 8 with a precinct whose smallest fitting Q is 8 or more will
-       cover it.
+     - Clean-checkout sign-off run of a30f8e4, at ``N_CAND`` = 8: bench run
+       ``budget`` passes with a frame whose chosen Q runs from 2 to 13
+       over its row pairs (runs, Bench, coverage and mutants), so the
+       second pass chooses Q for part of it.
    * - DR-19
      - medium
      - The depth of the packet-end queue is not given. At width 64 the
@@ -276,9 +315,11 @@ run yet.
      - The queue has 32 entries, and ``fifo_room`` is 0 while it is full,
        so the room check counts a full queue as no room
        (microarchitecture, section Output path and registers).
-     - Not run yet. Bench runs at width 64 and BUDGET 36, one with
-       ``tready`` low for 30 row-pair periods and one with a short frame
-       and ``tready`` high, will cover it.
+     - Open. No bench run of the clean-checkout sign-off run fills the
+       queue. Bench runs at width 64 and BUDGET 36, one with ``tready``
+       low for 30 row-pair periods and one with a short frame and
+       ``tready`` high, will cover it. The bench already has the 12 runs
+       that sign-off allows, so these cases must join existing runs.
    * - DR-20
      - medium
      - A link reset alone comes while a short frame still owes filler
@@ -294,8 +335,11 @@ run yet.
        last one, so frames are accepted again. Open: no document bounds
        the time from the reset to the fall of STATE.FILLER, so a frame
        that starts in it may be skipped.
-     - Not run yet. A bench run with a link reset during the filler of a
-       short frame, followed by a normal frame, will cover it.
+     - Open. ``reset_link`` resets the link with a waiting beat, with
+       ``tvalid`` low, and for long enough that a frame starts inside the
+       reset, but never while filler is owed. A bench run with a link
+       reset during the filler of a short frame, followed by a normal
+       frame, will cover it.
    * - DR-21
      - low
      - In a short frame a real precinct overruns. The rest of the frame
@@ -303,8 +347,9 @@ run yet.
        room, so the outcome for the filler that follows was not defined.
      - The filler that follows the dropped precinct is dropped with it
        (specification, section Output FIFO and overrun).
-     - Not run yet. A ``frame_size`` case with ``tready`` held low until
-       a real precinct of a short frame finds no room will cover it.
+     - Clean-checkout sign-off run of a30f8e4: bench run ``frame_size``
+       (an overrun in a frame of 3 of 12 lines, which keeps 1 of its 6
+       segments and drops the filler with the precinct) passes.
    * - DR-22
      - low
      - The plan runs the Metal5 straps horizontally, parallel to the
@@ -316,9 +361,10 @@ run yet.
        at every crossing. The Metal5 straps of the standard cell area sit
        mid-row, clear of the rails, and only tie the TopMetal1 straps
        together (implementation guide, section Power grid).
-     - First placed run: the power grid stage finds every shape of
-       ``VDD`` and ``VSS`` connected, and the CI floorplan check passes its
-       supply items. Sign-off grid and IR checks: not run yet.
+     - Clean-checkout sign-off run of a30f8e4: the ``grid`` check finds no
+       pin or shape of ``VDD`` or ``VSS`` cut off, the ``ir`` check reads
+       0.092% of static drop on ``VDD`` and 0.109% on ``VSS``, and the
+       floorplan check passes its supply items.
    * - DR-23
      - low
      - Under ``axil_rst_n`` alone STATUS returns to 0, yet events that
@@ -329,14 +375,17 @@ run yet.
      - Events of the core during the reset are not recorded, so STATUS
        shows only events after the release (interface description,
        section Resets).
-     - Not run yet. A bench run with ``axil_rst_n`` asserted during a frame
-       that raises NO_FIT, and STATUS read in the first cycle after
-       release, will cover it.
+     - Open. ``reset_axil`` asserts ``axil_rst_n`` in mid-frame and reads
+       in the first cycle after release, but no frame of it raises NO_FIT.
+       A bench run with ``axil_rst_n`` asserted during a frame that raises
+       NO_FIT, and STATUS read in the first cycle after release, will
+       cover it.
 
 A locked limit of 31,000 cells was proposed and not adopted. The cells
 limit is a ceiling against synthesis settings, which alone move the count
 by half, so it stays at twice the estimate, and the planned size is held by
-the project's own cell count at each synthesis.
+the project's own cell count at each synthesis. The corrected planned size
+is given in the specification, section Size.
 
 The colour transform's row dependence and its inversion, the codestream
 and header lengths, the legal budget range, the pin counts against the

@@ -520,13 +520,26 @@ Sign-off holds the test controls by case analysis in each mode instead.
 The two views differ in these points:
 
 - In the ``flow`` view ``test_mode`` and ``scan_en`` reach every domain.
-  Their paths are bounded by ``set_max_delay 8.0`` from the two ports,
-  because a static control has no edge pair between unrelated clocks.
-  Their hold checks remain.
+  Their paths are bounded by ``set_max_delay`` from the two ports, because
+  a static control has no edge pair between unrelated clocks. Their hold
+  checks remain. The bound is derived from the tester below.
 - The reset bypass of the reset synchronizers is timed in the ``flow``
   view, and off in the ``signoff`` view of mode ``func``.
 - Mode ``shift`` is not timed by the flow. Its 50 ns period leaves its
   setup far from critical, and its hold paths are the flow view's.
+
+The tester runs shift and capture cycles at 20 MHz on all three clocks and
+changes ``scan_en`` between them. It drives its inputs up to 20 ns after a
+clock edge (the input budget of mode ``shift``), and a new ``scan_en``
+value must reach every scan flop's ``SCE`` pin and every clock gate before
+the next edge, less the 1.5 ns setup uncertainty of mode ``shift``. The
+bound is therefore 50 - 20 - 1.5 = 28.5 ns.
+``test_mode`` stays constant for a whole test, so the same bound is
+conservative for it. The timer measures these paths from the port with the
+functional input delay of 3.2 ns and the clock's source arrival included,
+which adds to the path and not to the bound. The earlier bound of 8 ns, one
+``link_clk`` period, had no such derivation and was missed by up to 0.598
+ns on the ``scan_en`` tree into ``u_bp_coder``.
 
 Every OpenROAD stage reads the SDC through one procedure that stops on any
 name that matches nothing (warnings STA-0300 to STA-0399 that end in "not
@@ -579,7 +592,29 @@ three SRAM macros as black boxes from their Liberty files. The hierarchy is
 kept through mapping, so that the cell report can count each module, and
 the netlist is flattened at the end. Flops keep their register names,
 because ``rename -wire`` names them after the wires they drive before
-``dfflibmap``. Logic is mapped by ABC with a delay-oriented script
+``dfflibmap``. Two steps keep those names equal to the RTL's, which the
+sign-off command's proof against the RTL needs to pair every register:
+
+- The slang front end turns every unpacked array into a memory, and the
+  generic memory passes merge the ports of an array written element by
+  element into wide words. The flops were then named after word and bit of
+  the wider word, so ``product_offset[1][3]`` of ``rate_alloc`` held element
+  4, and the proof paired 24 registers wrongly. Every memory is therefore
+  mapped to registers one element at a time right after elaboration
+  (``proc`` and ``memory_map``), which names each flop
+  ``array[element][bit]``.
+- State machines keep their encoding (``synth -nofsm``). The one-hot
+  recoding of ``b_stage`` in ``dwt53`` left two of its flops without a
+  name, and the proof could not pair ``word_level`` of ``cg_gather``, which
+  registers a function of it.
+
+With both, the proof passes on every register. Two compare points still
+rest on random cycles instead of a proof (bit 0 of ``width`` and
+``height`` in ``bp_coder``, which synthesis ties to 0 because the register
+file clamps both to even values), and ``even_last[0]`` of ``dwt53``, which
+nothing reads, is removed. The count rose from 38,878 to 39,234 logic cells
+and the flops fell from 9,210 to 9,195, because the one-hot state flops are
+gone. Logic is mapped by ABC with a delay-oriented script
 (``strash``, ``dch``, ``map -B 0.9``, then buffering and sizing), which met
 timing on IHP where ABC's default script did not. The buffers that ABC adds
 are removed at the floorplan. Constants are driven by ``sg13g2_tiehi`` and
@@ -904,6 +939,27 @@ The ``core_clk`` root buffer stands at the pin in the south window. The
 ``axil_clk`` and ``link_clk`` roots stand at their pins on the north and
 east edges.
 
+Clock wires are estimated at 1.66 ohm and 0.170 fF per um in every stage
+that works on placement parasitics, the tree builder included. These are
+the platform's layer figures weighted by the layers that the routed clock
+nets of commit a30f8e4 used (79 mm on Metal2, 146 mm on Metal3, 32 mm on
+Metal4 and 19 mm on Metal5). The platform's own clock figures, 2.49 ohm and
+0.145 fF per um, lie near Metal2 alone and read long clock wires too slow.
+On the tree of that commit they gave 0.608 ns of ``core_clk`` skew at the
+tree stage, where the routed and extracted database read 0.373 ns. The
+weighted figures read 0.487 ns on the same tree.
+
+The clustering leaves a few registers on a buffer far away. In the routed
+database of commit a30f8e4 a ``core_clk`` register hung 447 um from its
+leaf buffer and a ``link_clk`` register 273 um from a level-3 buffer, and
+their clock pins read 0.155 and 0.211 ns of slew at slow, against 150 ps.
+Every other clock pin read under 0.10 ns. After the tree is built, a
+register more than 100 um from its clock buffer therefore moves to the
+nearest buffer of the same tree and depth that drives fewer than 8 cells,
+so its clock keeps the arrival of its level. Where every such buffer is
+full, the register gets a copy of its own buffer beside it, fed from the
+same parent net. The stage reports the five slowest clock pins at the end.
+
 SRAM clock ports
 ~~~~~~~~~~~~~~~~
 
@@ -947,6 +1003,22 @@ address, data and mask inputs need about 1 ns of hold at the slow corner,
 and they take most of the hold buffers. Hold repair added 953 buffers in
 the run below, against about 1,000 planned for the SRAM inputs.
 
+The macros' Liberty limits input slew to 0.595 ns at the slow corner, and
+the repairs see that limit. Hold repair, though, leaves the last buffer of
+a delay chain beside the launching flop. In the clean-checkout run of
+a30f8e4 the five SRAM inputs over the limit were each driven by an
+``sg13g2_buf_1`` or ``sg13g2_buf_2`` 270 to 520 um away, and read up to
+0.710 ns once extracted, where the estimate had kept them under the limit.
+Every SRAM input net whose driver stands more than 80 um from the pin, or
+whose slew at slow exceeds 0.48 ns (80% of the limit), is therefore ended
+on an ``sg13g2_buf_2`` 3 um outside the macro edge nearest its pins, one
+buffer for each net and macro. This is done before hold repair, because the
+sharper edge at the pin raises the macro's hold requirement (a trial that
+buffered these nets after hold repair lost 0.1 ns of hold), and once more
+after it for the nets that the delay chains made long, followed by a last
+round of hold repair. A pin with under 1 ns of setup slack would be left
+unbuffered and reported.
+
 Routing
 ~~~~~~~
 
@@ -982,8 +1054,15 @@ then equalled those of sign-off to the picosecond (setup -0.169 ns on
 ``link_clk``, hold -0.113 ns on ``axil_clk`` at fast).
 
 The session removes the fill cells and runs ``repair_design``, setup
-repair with a margin of 0.03 ns and hold repair with a margin of 0.03 ns
-at both corners. Every cell that kept its master and place is locked while
+repair with a margin of 0.03 ns and hold repair with a margin of 0.06 ns
+at both corners, with the SRAM input nets ended on buffers before and after
+hold repair as in the tree stage. The setup margin is small because the
+parasitics are those of sign-off's corners. The hold margin covers the
+rerouting of the changed nets here and in the slew stage: with a margin of
+0.03 ns the clean-checkout run of a30f8e4 ended at +0.032 ns of hold at
+fast, and the slew stage's reroute of 101 nets in a trial on the second
+route took hold from +0.029 to +0.013 ns, so 0.06 ns leaves about 0.04 ns
+after the largest change seen. Every cell that kept its master and place is locked while
 the new and resized cells are legalized, so the wires of the rest stay
 valid. The wires of every net whose pins were added, removed, resized or
 moved are destroyed, and an incremental global route and a detailed route
@@ -1129,53 +1208,31 @@ link_clk    0.947, 0.541      0.612, 0.362      0.414, 0.255
 
 (latest arrival and skew in ns, on the database of the repair stage)
 
-Open items
-~~~~~~~~~~
-
-- The flow's own bound on ``scan_en`` and ``test_mode`` is missed after
-  the repair stage, as described above.
-- In the second route and in the clean-checkout run, five SRAM input pins
-  kept extracted slew over the macros' 0.595 ns at slow (worst 0.712 ns at
-  ``u_pb1`` ``A_DIN[31]``, an ``sg13g2_buf_2`` driving 420 um), and one
-  ``link_clk`` sink (``u_out_fifo.segment_last[10]``), hung on a level-3
-  net 273 um from its buffer, had 166 ps of clock slew at the typical
-  corner against sign-off's 150 ps. The slew stage now buffers both (next
-  section); a partial sign-off run on its result passed both checks, but
-  no full run has been made with it.
-
 Slew stage
 ~~~~~~~~~~
 
 The slew stage (``flow/slew.tcl``) works on the repaired database with
 its extracted parasitics at both corners. ``repair_design`` sizes on its
-own wire estimate and does not see the extracted slew, so two steps come
-before it, each decided on the extracted slew:
+own wire estimate, so one step comes before it, decided on the extracted
+slew. Every SRAM input still over 0.48 ns at slow gets one
+``sg13g2_buf_2`` just outside the macro edge nearest its pins, as in the
+tree and repair stages. Only new and resized cells are legalized, the
+changed nets lose their wires and are routed again, and antenna repair and
+fill follow as in the repair stage.
 
-- Every SRAM input over 0.48 ns at slow (the macros' limit is 0.595 ns)
-  gets one ``sg13g2_buf_2`` just outside the macro edge nearest its pins,
-  one buffer for each net and macro. The long wire then ends on a standard
-  cell input (limit 2.5 ns) and the buffer drives the macro pin over a few
-  microns. A pin with under 1 ns of setup slack would be left unbuffered
-  and reported; in the second route every such pin had over 3 ns, and the
-  buffer's delay adds to hold slack. A first trial that sized the drivers
-  instead left hold at -0.071 ns at fast and was not adopted.
-- Every register clock pin over 0.15 ns at slow gets an ``sg13g2_buf_8``
-  beside the register. The tree builder hangs a few registers on upper
-  level nets; the one over the limit read 0.211 ns at slow, where every
-  leaf register reads under 0.1 ns. The new net is marked as a clock net.
+Clock pins are no longer buffered here. An earlier version of the stage
+put an ``sg13g2_buf_8`` in front of every register clock pin over 0.15 ns
+at slow, which edited the built tree after the fact and delayed the sink it
+fixed. The tree stage now moves such sinks (Building the trees).
 
-Only new and resized cells are legalized, the changed nets lose their
-wires and are routed again, and antenna repair and fill follow as in the
-repair stage. On the second route's repaired database the stage inserted
-45 SRAM-input buffers and 2 clock buffers and routed 101 nets again with
-0 violations; sign-off's ``timing``, ``clocks`` and ``electrical`` groups
-then passed, with hold at +0.013 ns (from +0.029 ns) and the worst SRAM
-input at 0.568 ns (runs, Sign-off run from a clean checkout).
-- On the tree stage, with placement parasitics, ``core_clk`` skew is over
-  0.6 ns at the slow corner. The earliest sinks are the SRAM ports and the
-  flops behind the ``dwt53`` clock gates, and the latest are flops in the
-  north-east along ``u_pb1`` and next to ``u_of0``, on long branches of the
-  last trunk level.
+Open items
+~~~~~~~~~~
+
+- On the tree stage, with placement parasitics, ``core_clk`` skew can read
+  over 0.6 ns at the slow corner. The earliest sinks are the SRAM ports and
+  the flops behind the settings clock gates, and the latest are flops in
+  the north-east along ``u_pb1`` and next to ``u_of0``, on long branches of
+  the last trunk level.
 - The density of metal and active fill is not checked by the sign-off run.
   The kit's density deck, run once on the first route's GDS, found every
   metal layer under its minimum (Metal1 25.7% to Metal5 12.2% against 35%)

@@ -492,3 +492,55 @@ each) before the first frame is accepted. A frame that starts during the
 clear is skipped and ``STATUS.FRAME_SKIPPED`` is set. The memories hold
 random data after power-up and after scan shift, and nothing is read before
 it is written.
+
+
+Size
+----
+
+The block was planned at about 31,000 standard cells. The estimate per
+unit totals about 33,600 cells at ``N_CAND`` = 16 and about 30,000 at 8.
+The first synthesis counted 52,460 logic cells at ``N_CAND`` = 16, so
+``N_CAND`` is 8, the smallest legal value (runs, First synthesis and the
+choice of N_CAND).
+
+The planned size is corrected to 39,234 logic cells at ``N_CAND`` = 8.
+This is the synthesis of the frozen RTL (commit cc5d29c) by the flow that
+keeps every register's RTL name, counted without buffers and ties in the
+flow's synthesis report ``build/xsenc/synth_report.txt``. The excess over
+the estimate is register storage. The kit has no flop with an enable, so
+every register that holds its value needs a multiplexer in front of its
+flop. Nothing is padded or cut to reach the estimate. The trimming at
+commit cc5d29c took the count at ``N_CAND`` = 8 from 46,996 to 38,878
+(runs, First synthesis and the choice of N_CAND), and the naming steps of
+synthesis (implementation guide, Synthesis) added 356 cells, because state
+machines keep their encoding and arrays are mapped element by element.
+
+The ceiling on cells is 62,000, twice the estimate, and stands in the
+locked limits. The corrected size meets it. The sign-off check ``size``
+passed at 38,878 in the sign-off run from a clean checkout of a30f8e4
+(runs, Sign-off run from a clean checkout).
+
+The table gives each unit's estimate beside its logic cells in the
+synthesis report. The report counts each module with its submodules (the
+SRAM wrappers inside their units) before the netlist is flattened. With
+the three reset synchronizers the units add up to 39,271, and flattening
+removes logic whose outputs go unused across a module boundary, which
+leaves 39,234.
+
+============================  =================  ==================
+unit                          estimate           synthesis
+============================  =================  ==================
+``pix_in``                    400                594
+``line_window``               2,600              1,361
+``star_tetrix``               4,500              3,150
+``dwt53``                     6,000              6,651
+``cg_gather``                 3,500              5,785
+``precinct_buffer``           800                974
+``band_histogram``            900                649
+``rate_alloc``                7,200 at 16        6,031
+``bp_coder``                  3,000              5,445
+``packer``                    2,000              1,896
+``out_fifo``, ``link_tx``     1,200              3,613
+``axil_regs``                 1,500              3,104
+total                         about 30,000 at 8  39,234 (flattened)
+============================  =================  ==================
