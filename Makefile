@@ -19,17 +19,18 @@ PYTHON := $(or $(PYTHON_EXE),python3)
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_SETTINGS := flow/config.tcl $(DESIGN_JSON)
-OPENROAD_SETTINGS := $(FLOW_SETTINGS) flow/openroad.tcl flow/xsenc_func.sdc
+OPENROAD_SETTINGS := $(FLOW_SETTINGS) flow/openroad.tcl flow/xsenc_func.sdc /opt/signoff/sdc.tcl
 
 # Stage runner: $(call stage,NAME,INPUTS,COMMAND)
 # The checkout is laid anew with fresh dates each session while build/ is
 # kept, so a stage is redone when the hash of its inputs changes, never on
 # file dates. Each stage's inputs include the hash of the stage before it.
 # The thread count is hashed too, because placement and routing repeat
-# exactly only at a fixed count.
+# exactly only at a fixed count, and so is XSENC_SDC_DRIVERS, which the SDC
+# reads from the environment.
 define stage
 	@mkdir -p $(BUILD)/logs
-	@hash=$$( set -o pipefail; { cat $(2) && echo "$$XSENC_UTILIZATION $$THREADS"; } | sha256sum | cut -d' ' -f1 ) || { echo "$(1): an input is missing"; exit 1; }; \
+	@hash=$$( set -o pipefail; { cat $(2) && echo "$$XSENC_UTILIZATION $$THREADS $$XSENC_SDC_DRIVERS"; } | sha256sum | cut -d' ' -f1 ) || { echo "$(1): an input is missing"; exit 1; }; \
 	if [ -f $(BUILD)/$(1).hash ] && [ "$$(cat $(BUILD)/$(1).hash)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, kept"; \
 	else \

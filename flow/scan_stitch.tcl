@@ -130,16 +130,20 @@ dict for {clock flops} $domain_flops {
 }
 
 # Free the scan outputs from their tie cell
+# Destroy the ties in net name order. The port buffers take over the freed
+# database ids, and a sort of object handles follows memory addresses, so the
+# ids and then the detailed route changed from one run to the next.
 set tie_nets {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   if {$net ne "NULL"} {
-    lappend tie_nets $net
+    lappend tie_nets [$net getName]
     $port disconnect
   }
 }
-foreach net [lsort -unique $tie_nets] {
+foreach net_name [lsort -unique $tie_nets] {
+  set net [$block findNet $net_name]
   if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     set tie [[lindex [$net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
