@@ -36,4 +36,11 @@ slew trial (new slew   604aa19  slew       setup +0.677    0            +0.013  
 stage on the second             stage,     (partial run)                at fast                                     checkout, last section
 route's repaired                final
 database)
+closure trials         0ddf40c  tree       core +0.188     0            +0.075   --        --     not recorded      Closure trials after the
+(names kept in         to       stage      (placement                   at fast                                     clean-checkout run
+synthesis, far sinks,  a93e35e             parasitics)
+SRAM inputs ended)
+repeatability          a30f8e4  GDS        core -0.201 /   --           --       --        --     --                Repeatability of the flow
+(two builds of one              (compared) -0.223 (flow
+flow compared)                             view, routed)
 =====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
