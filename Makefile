@@ -125,9 +125,9 @@ early: place
 	signoff run signoff/xsenc.toml --early $(BUILD)/place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: model, bench with coverage and mutants, flow
-# through global placement with its checks, and the early sign-off run on
-# the placed design
-ci: model-test function-checks ci-flow early
+# through global placement with its checks, and the early sign-off runs of
+# the block and of the ECO revision on the placed design
+ci: model-test function-checks ci-flow early eco-early
 
 # Clock trees, routing and the final database
 CLOCK_STAGE ?= cts
@@ -188,6 +188,8 @@ check-clock-tree: $(CLOCK_STAGE)
 # Hand-off views and the project's own gate-level checks
 -include flow/views.mk
 -include scripts/gate.mk
+-include scripts/formal.mk
+-include eco/eco.mk
 
 # Sign-off
 # The whole flow is brought up to date, then the sign-off command judges the

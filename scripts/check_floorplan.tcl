@@ -58,10 +58,45 @@ result outline [expr {abs($aspect - $aspect_ratio) < 0.01}] [format "core %.2f x
 odb::dbDatabase_destroy $scan_db
 
 # Placed design
-read_db $build_dir/place.odb
+# XSENC_CHECK_ECO names the final database of the ECO revision, which is
+# checked in place of the placed one, with the revision's stream pins.
+set eco_database ""
+if {[info exists ::env(XSENC_CHECK_ECO)]} {
+  set eco_database $::env(XSENC_CHECK_ECO)
+}
+if {$eco_database eq ""} {
+  read_db $build_dir/place.odb
+} else {
+  puts "check: ECO revision database $eco_database"
+  read_db $eco_database
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 lassign [rect_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+
+# Utilization of the ECO revision against its base
+# The revision starts from the base's final database, whose starting
+# utilization is checked above. Its cells and macros, fill aside, may take
+# no more than the tolerance beyond the base's.
+proc used_area {block} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set used [expr {$used + [master_area $master]}]
+  }
+  return $used
+}
+if {$eco_database ne ""} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $build_dir/final.odb
+  set base_used [used_area [[$base_db getChip] getBlock]]
+  odb::dbDatabase_destroy $base_db
+  set eco_used [used_area $block]
+  result "ECO utilization" [expr {($eco_used - $base_used) / $core_area <= $utilization_tolerance}] \
+    [format "%.2f%% of the core without fill, base %.2f%%, %+.1f um2" [expr {100 * $eco_used / $core_area}] \
+      [expr {100 * $base_used / $core_area}] [expr {$eco_used - $base_used}]]
+}
 set scale [expr {($core_x1 - $core_x0) / 3600.0}]
 set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
 
@@ -207,6 +242,15 @@ set pin_groups [list \
     s_axil_arready [bus s_axil_rdata 31] [bus s_axil_rresp 1] s_axil_rvalid s_axil_rready irq axil_clk axil_rst_n] \
   stream east [concat [bus m_axis_tdata 31] m_axis_tvalid m_axis_tready m_axis_tlast link_clk link_rst_n] \
   test south [concat test_mode scan_en [bus scan_in 7] [bus scan_out 7] core_clk core_rst_n]]
+
+# The ECO revision moves the stream pins to the east third of the north
+# edge, over the free strip, and leaves the link clock and reset in the east.
+if {$eco_database ne ""} {
+  set pin_groups [lreplace $pin_groups 6 8 \
+    stream north [concat [bus m_axis_tdata 31] m_axis_tvalid m_axis_tready m_axis_tlast] \
+    link east {link_clk link_rst_n}]
+  set east_third [expr {$die_x0 + 2.0 * ($die_x1 - $die_x0) / 3.0}]
+}
 set listed {}
 foreach {group side pins} $pin_groups {
   set problems {}
@@ -238,8 +282,12 @@ foreach {group side pins} $pin_groups {
       }
     }
     set previous $along
-    if {$group eq "stream" && $y < $core_middle} {
+    if {$group in {stream link} && $side eq "east" && $y < $core_middle} {
       lappend problems "$name below the middle of the east edge"
+    }
+    if {$group eq "stream" && $side eq "north" && ($x < $east_third || $x < $east_edge + $macro_halo || $x > $core_x1)} {
+      lappend problems [format "%s at x %.2f, outside the east third (from %.2f) or the free strip (%.2f to %.2f)" \
+        $name $x $east_third [expr {$east_edge + $macro_halo}] $core_x1]
     }
     if {$group in {control test} && [info exists north_window]} {
       set window [expr {$group eq "control" ? $north_window : $south_window}]
