@@ -1,4 +1,4 @@
-# Slew repair on the repaired database
+# Slew and last timing repair on the repaired database
 
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -45,11 +45,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, capacitance and fanout only
+# Repair slew, capacitance and fanout
 remove_fillers
 global_route -start_incremental
 end_sram_inputs slew 1e9 $sram_slew_target
 repair_design
+
+# Repair setup and hold once more on the extracted parasitics
+# The repair stage meets its setup margin of 0.03 ns on parasitics that its
+# own reroute then changes. In the run of ceefb37 one bp_coder path behind
+# a chain of fanout buffers went from the margin to -0.091 ns at slow once
+# the changed nets were routed and extracted. The margins here cover this
+# stage's own reroute, which touches far fewer nets.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 2
 
 # Legalize the new and resized cells only
 set block [ord::get_db_block]
