@@ -56,16 +56,19 @@ run.
        one stale word.
      - One Gray write pointer and one read pointer per bank, each stepping
        at most once per cycle. The reader alternates between the banks.
-     - Formal check of the pointers: 40 bounded steps pass at full size.
-       The unbounded proof did not finish within an hour, so the proof is
-       open. Clean-checkout sign-off run of a30f8e4: bench run
+     - Formal proof of the pointers (runs, Output FIFO pointer proof):
+       no overwrite and no read before write are proved unbounded by PDR
+       with 2-word banks, which stand for the full size because the
+       pointer logic is built bit by bit from ``ADDRESS_BITS``. The full
+       size is checked for 30 bounded steps. A planted binary pointer fails
+       both proofs. Clean-checkout sign-off run of a30f8e4: bench run
        ``fifo_drift`` (BUDGET 991, ``link_clk`` at 8.0768 ns with 0.03 ns
        of wobble against ``core_clk`` at 8.0808 ns) passes. The
        ``crossings`` check passes the pointer synchronizers (item
        ``synchroniser/u_out_fifo.write_gray_even``, 40 crossings in both
        directions, and ``synchroniser/u_out_fifo.queue_write_gray``, 12).
        That check reads structure only, so Gray coding rests on the bench
-       and the bounded proof.
+       and the proof.
    * - DR-3
      - high
      - ``axil_clk`` comes from the chip's divider and reaches its pin 0.2
@@ -113,9 +116,12 @@ run.
        ``reset_axil``, ``reset_link``, ``reset_all`` and ``reset_sweep``
        pass. The ``crossings`` check passes the reset handshake of the FIFO
        (item ``synchroniser/u_out_fifo.core_stop``, 4 crossings). The
-       formal check holds the resets at their minimum length (40 bounded
-       steps) and found a reset-ordering fault in ``out_fifo``, since
-       fixed.
+       pointer proof holds each reset at its minimum length, counted in
+       cycles of the other clock, and passes unbounded with 2-word banks.
+       It found a reset-ordering fault in ``out_fifo``, since fixed. The
+       earlier bounded run that found it modelled no late synchronizer
+       bit, because the attribute that frees that bit was lost in
+       elaboration (runs, Output FIFO pointer proof).
    * - DR-6
      - high
      - The histograms were never cleared after reset, power-up or scan

@@ -969,17 +969,59 @@ interface description give the far side time to show stop before the
 near side leaves its reset, so neither side acts on a state that the other
 has already left.
 
-``tests/formal/out_fifo.sby`` checks the pointer logic with both clocks
-free, every synchronizer bit allowed to resolve one cycle late, resets held
-for their minimum length and a producer that keeps the rules above. It
-asserts that no word is written over before it is read and that none is
-read before it is written. The SRAM holds no data in the proof, the segment
-ends are left free, ``beat_count`` is any value up to 5, and deadlock
-freedom is not covered. The bounded run (task ``bmc``) passes 40 steps at
-full size, and task ``cover`` reaches a full FIFO and a full queue with
-4-word banks. The unbounded tasks, at full size and with 4-word banks
-(``small_writes``, ``small_reads``), did not finish within an hour, so the
-properties are not yet proved beyond 40 steps.
+Pointer proof
+~~~~~~~~~~~~~
+
+``tests/formal/out_fifo.sby`` proves, for each bank, that no word is written
+over before the link side has read it and that the link side never reads a
+word before it is written. Each step of the proof is a rising edge of
+``core_clk``, of ``link_clk`` or of both, so the two clocks take any phase
+and any ratio. Each reset pin is asserted at any edge and released only
+after its minimum length in cycles of both clocks, and the producer keeps
+the rules above.
+
+Every ``sync_bit`` may resolve late, so its first stage can take the value
+that the bit had before the last edge of either clock. This stands for a
+bit sampled while it changes. It relies on the 8.0 ns limit on the crossings,
+which is no longer than either clock period, so only a change at the last
+edge can still be settling. A pointer that moves by more than one Gray step
+at an edge can therefore show the far side a value that was never written,
+and the proof fails on it.
+
+The SRAM holds no data in the proof. The segment ends, the packet-end queue
+(``segment_known`` and ``queue_full``) and the reads in flight are left
+free, because no pointer property depends on them, and ``beat_count`` is
+any value up to 5. The properties therefore hold for any behaviour of the
+queue. The queue's own entries and deadlock freedom are not covered.
+
+==========  ==================  ===================  ==========================
+task        size                engine               result
+==========  ==================  ===================  ==========================
+``writes``  ``ADDRESS_BITS=1``  abc pdr, unbounded   proved in 279 s
+``reads``   ``ADDRESS_BITS=1``  abc pdr, unbounded   proved in 459 s
+``cover``   ``ADDRESS_BITS=2``  smtbmc z3, 40 steps  full FIFO, full queue, a
+                                                     segment end and a fourth
+                                                     word reached in 119 s
+``bmc``     full size           abc bmc3, 30 steps   no failure, 60 s
+==========  ==================  ===================  ==========================
+
+The times are those of the run record Output FIFO pointer proof, with one
+core for each task. The unbounded proof uses 2-word banks, which stand for
+the full size because the pointer logic has the same form at every width.
+The pointers, their Gray codes and both conversions are built bit by bit
+from ``ADDRESS_BITS``, and every comparison is a difference modulo the
+pointer range, bounded by the bank size. With 4-word banks the two proof
+tasks did not finish within 30 minutes and at full size not within 15
+minutes, so the full-size design is checked for 30 steps only.
+
+You run the four tasks with ``make fifo-proof``, two at a time, in 8 to 10
+minutes. The target fails unless every task reports PASS, so a failed,
+undecided or timed-out task fails it. Each task stops at 840 s and the
+whole run at 900 s. ``make fifo-proof-fault`` plants a fault in a copy of
+``out_fifo.sv`` under ``build/formal/fault``, in which both bank pointers
+cross in binary instead of Gray code. That copy works as long as no bit
+resolves late. The target passes only when both proof tasks fail on it
+with a counterexample, which they do within 40 s.
 
 Registers
 ~~~~~~~~~

@@ -27,6 +27,10 @@ module out_fifo_props #(
   logic [2:0]  core_low_link = '0;
   logic [2:0]  link_low_core = '0;
   logic [2:0]  link_low_link = '0;
+  logic        core_reset_toggle = 1'b0;
+  logic        link_reset_toggle = 1'b0;
+  logic        core_toggle_link = 1'b0;
+  logic        link_toggle_core = 1'b0;
   logic        core_reset_n;
   logic        link_reset_n;
   logic [10:0] fifo_room;
@@ -59,23 +63,43 @@ module out_fifo_props #(
   );
 
   // Drive each reset pin from its own clock, asserted at any edge and
-  // released only after the minimum length in cycles of both clocks
+  // released only after the minimum length in cycles of both clocks.
+  // Each assertion flips a toggle, so that the other clock counts afresh
+  // even when it had no edge while the pin was high.
   always_ff @(posedge core_clk) begin
     core_low_core <= core_rst_n ? 3'd0 : ((core_low_core == RESET_CYCLES) ? core_low_core : core_low_core + 3'd1);
-    link_low_core <= link_rst_n ? 3'd0 : ((link_low_core == RESET_CYCLES) ? link_low_core : link_low_core + 3'd1);
-    if (!core_rst_n)
-      core_rst_n <= !core_reset_wish && core_low_core == RESET_CYCLES && core_low_link == RESET_CYCLES;
-    else
+    link_toggle_core <= link_reset_toggle;
+    if (link_rst_n)
+      link_low_core <= 3'd0;
+    else if (link_toggle_core != link_reset_toggle)
+      link_low_core <= 3'd1;
+    else if (link_low_core != RESET_CYCLES)
+      link_low_core <= link_low_core + 3'd1;
+    if (!core_rst_n) begin
+      core_rst_n <= !core_reset_wish && core_low_core == RESET_CYCLES && core_low_link == RESET_CYCLES
+                    && core_toggle_link == core_reset_toggle;
+    end else begin
       core_rst_n <= !core_reset_wish;
+      core_reset_toggle <= core_reset_toggle ^ core_reset_wish;
+    end
   end
 
   always_ff @(posedge link_clk) begin
-    core_low_link <= core_rst_n ? 3'd0 : ((core_low_link == RESET_CYCLES) ? core_low_link : core_low_link + 3'd1);
     link_low_link <= link_rst_n ? 3'd0 : ((link_low_link == RESET_CYCLES) ? link_low_link : link_low_link + 3'd1);
-    if (!link_rst_n)
-      link_rst_n <= !link_reset_wish && link_low_core == RESET_CYCLES && link_low_link == RESET_CYCLES;
-    else
+    core_toggle_link <= core_reset_toggle;
+    if (core_rst_n)
+      core_low_link <= 3'd0;
+    else if (core_toggle_link != core_reset_toggle)
+      core_low_link <= 3'd1;
+    else if (core_low_link != RESET_CYCLES)
+      core_low_link <= core_low_link + 3'd1;
+    if (!link_rst_n) begin
+      link_rst_n <= !link_reset_wish && link_low_core == RESET_CYCLES && link_low_link == RESET_CYCLES
+                    && link_toggle_core == link_reset_toggle;
+    end else begin
       link_rst_n <= !link_reset_wish;
+      link_reset_toggle <= link_reset_toggle ^ link_reset_wish;
+    end
   end
 
   always_ff @(posedge core_clk)

@@ -6,14 +6,19 @@ module sync_bit (
   output logic q
 );
 
+  // The proof script samples d_before at every step, an edge of either
+  // clock, so it holds d as it was before the last edge. The crossings are
+  // constrained to 8.0 ns, no longer than either clock period, so only a
+  // change at the last edge can still be settling when clk samples d.
+  (* every_step *) logic d_before;
   logic meta;
-  logic d_before;
   (* anyseq *) logic resolved_late;
 
-  // Let each bit resolve to its previous value, so bits of one pointer
-  // can arrive a cycle apart, as a sample taken during a change can
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     d_before <= d;
+
+  // Let the bit resolve to its value before that change
+  always_ff @(posedge clk) begin
     meta <= resolved_late ? d_before : d;
     q <= meta;
   end
