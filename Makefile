@@ -221,5 +221,7 @@ signoff:
 	step "four-state reset simulation" $(MAKE) --no-print-directory reset-xcheck; \
 	step "scan shift simulation fails on a cut chain" $(MAKE) --no-print-directory scan-shift-fault; \
 	step "reset simulation fails on a flop without reset" $(MAKE) --no-print-directory reset-xcheck-fault; \
+	step "FIFO pointer proof" $(MAKE) --no-print-directory fifo-proof; \
+	step "FIFO pointer proof fails on binary pointers" $(MAKE) --no-print-directory fifo-proof-fault; \
 	echo; echo "signoff summary:"; cat $$summary; \
 	! grep -q FAIL $$summary
