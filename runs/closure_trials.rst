@@ -104,6 +104,27 @@ the settings clock gates. Moving tree buffers more than 300 um from their
 parent to a net at most half as far moved a few leaves (434 to 84 um, for
 one) but found no such net for those two. The row stays open.
 
+SRAM port leads at the fast corner
+----------------------------------
+
+On the tree of the clean-checkout run of ceefb37, the tree stage's own
+check passed skew at every corner (``core_clk`` 0.495 ns at slow, 0.405
+ns typical, 0.356 ns fast) but found three SRAM ports behind one of their
+flops at fast, on placement parasitics::
+
+    check: u_out_fifo.u_of0.u_macro A_CLK: FAIL, core_clk port 1.000 ns, its 41 write flops from 0.991 ns, lead -0.008 ns
+    check: u_out_fifo.u_of1.u_macro A_CLK: FAIL, core_clk port 0.999 ns, its 41 write flops from 0.990 ns, lead -0.009 ns
+    check: u_precinct_buffer.u_pb2.u_macro A_CLK: FAIL, core_clk port 1.026 ns, its 64 read flops from 1.011 ns, lead -0.016 ns
+
+The tree stage hangs each port to lead its flops by 0.05 ns at slow, and
+it finds the flops by connection (33 and 40 for the FIFO write ports),
+while the check finds them on the timed paths (41). A trial that joined
+the timed flops and asked for 0.12 ns at slow raised ``core_clk`` skew at
+slow to 0.569 ns and still left ``u_pb2`` at -0.001 ns at fast, because a
+port fed from higher up the tree over a longer wire gains less at the fast
+corner. It was not adopted. The lead has to be judged at the fast corner
+itself.
+
 SRAM inputs
 -----------
 
