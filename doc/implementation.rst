@@ -1216,9 +1216,14 @@ its extracted parasitics at both corners. ``repair_design`` sizes on its
 own wire estimate, so one step comes before it, decided on the extracted
 slew. Every SRAM input still over 0.48 ns at slow gets one
 ``sg13g2_buf_2`` just outside the macro edge nearest its pins, as in the
-tree and repair stages. Only new and resized cells are legalized, the
-changed nets lose their wires and are routed again, and antenna repair and
-fill follow as in the repair stage.
+tree and repair stages. Setup is then repaired with a margin of 0.05 ns
+and hold with 0.06 ns, at both corners, because the repair stage meets its
+setup margin on parasitics that its own reroute changes. In the run of
+ceefb37 one ``bp_coder`` path behind a chain of fanout buffers went from
+that margin to -0.091 ns at slow once the changed nets were routed and
+extracted. Only new and resized cells are legalized, the changed nets lose
+their wires and are routed again, and antenna repair and fill follow as in
+the repair stage.
 
 Clock pins are no longer buffered here. An earlier version of the stage
 put an ``sg13g2_buf_8`` in front of every register clock pin over 0.15 ns
@@ -1228,13 +1233,62 @@ fixed. The tree stage now moves such sinks (Building the trees).
 Open items
 ~~~~~~~~~~
 
-- On the tree stage, with placement parasitics, ``core_clk`` skew can read
-  over 0.6 ns at the slow corner. The earliest sinks are the SRAM ports and
-  the flops behind the settings clock gates, and the latest are flops in
-  the north-east along ``u_pb1`` and next to ``u_of0``, on long branches of
-  the last trunk level.
+- On the tree stage, with placement parasitics, three SRAM ports trail one
+  of their flops at the fast corner by up to 0.016 ns in the run of
+  ceefb37, because the ports are hung to lead by 0.05 ns at slow only
+  (runs, Closure trials after the clean-checkout run). The tree's skew
+  passes at every corner there (``core_clk`` 0.495 ns at slow). In a trial
+  tree it read 0.675 ns, with two leaf buffers in the north-east corner 865
+  um from their parent, so the tree builder's topology can still put the
+  latest sinks far from the rest.
 - The density of metal and active fill is not checked by the sign-off run.
   The kit's density deck, run once on the first route's GDS, found every
   metal layer under its minimum (Metal1 25.7% to Metal5 12.2% against 35%)
   and Activ at 32.4% against 35%, because the flow places fill cells but
   no metal fill. Fill is left to the chip.
+
+
+ECO revision
+------------
+
+The revision ``xsenc_eco`` is built by ``make eco`` from the block's final
+database into ``build/xsenc_eco``, and nothing of the block's RTL,
+constraints or scripts changes, so ``make`` rebuilds the block's database
+unchanged. Its scripts and constraints are in ``eco/``:
+
+===========================  ============================================================
+file                         work
+===========================  ============================================================
+``eco/pins.tcl``             finds the 35 stream ports by name, checks them against the
+                             team's order and places them on Metal2 tracks at the north
+                             edge over the free strip east of ``u_pb1``, then reroutes
+                             the stream nets with antenna repair
+``eco/extract.tcl``,         extraction, then timing repair against the revised budgets
+``eco/repair.tcl``           at both corners, with every unchanged cell held in place
+``eco/final.tcl``            final database, DEF, netlist and SPEF
+``eco/compare.py``           cells added, removed, resized and moved, and nets rerouted,
+                             against the block's final DEF
+``eco/xsenc_eco_func.sdc``   mode ``func`` with 4.0 ns on the samples and 4.4 ns on the
+                             stream outputs; ``m_axis_tready`` and mode ``shift`` keep
+                             the block's budgets
+===========================  ============================================================
+
+``signoff/xsenc_eco.toml`` includes its own limits file, a copy of the
+block's locked limits with the two budgets tightened, because a tighter
+entry after a locked one never binds. Its ``[frozen]`` table keeps ports,
+logic, clock tree, outline, pins other than the stream group, pin order and
+placement against the block's final database, and a goal holds the changed
+cells to 1,500. ``make eco-signoff`` runs the revision's flow, the sign-off
+command and the own checks on it: the floorplan check with
+``XSENC_CHECK_ECO`` set (stream group on the north edge's east third, in
+order, ``link_clk`` and ``link_rst_n`` on the east edge, utilization
+against the block's) and the clock tree check at every corner, compared
+line by line with the block's. CI runs ``make eco-early``.
+
+A trial on the a30f8e4 database (runs, ECO revision trial on the
+clean-checkout base) placed the pins from x 3,646.56 to 3,890.88 um, 7.2
+um apart, changed no logic cell, added one antenna diode at the
+``m_axis_tready`` input, rerouted only the 35 stream nets and moved no
+clock wire. The base's own ``electrical`` and ``clocks`` misses carried
+over. ``make signoff`` does not build the revision yet.
+
