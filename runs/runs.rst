@@ -43,4 +43,10 @@ SRAM inputs ended)
 repeatability          a30f8e4  GDS        core -0.201 /   --           --       --        --     --                Repeatability of the flow
 (two builds of one              (compared) -0.223 (flow
 flow compared)                             view, routed)
+FIFO pointer proof     99c6fd5  formal     --              --           --       --        --     --                Output FIFO pointer proof
+(PDR, 2-word banks;
+30 steps full size)
+ECO trial (xsenc_eco   59417dc  GDS,       +0.667 core,    0            +0.032   --        0      +0 logic cells    ECO revision trial on the
+on the a30f8e4                  partial    +0.757 link                  at fast                   changed           clean-checkout base
+base)                           sign-off   (4.0/4.4 ns)
 =====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
