@@ -805,17 +805,19 @@ resets         ``core_rst_n``, ``axil_rst_n``,             ``reset``, mode   eac
                ``held`` of each ``reset_sync``
 bank pointers  ``write_gray_even``, ``write_gray_odd``,    ``synchroniser``  Gray write and read pointer of each FIFO
                ``read_gray_even``, ``read_gray_odd``                         bank, one ``sync_bit`` per bit
-queue counts   ``queue_write_gray``, ``queue_read_gray``,  ``synchroniser``  Gray write and read count of the
-               ``queue_read[5]``                                             packet-end queue
+queue counts   ``queue_write_gray``, ``queue_read_gray``   ``synchroniser``  Gray write and read count of the
+                                                                             packet-end queue
 handshake      ``core_stop``, ``core_echo``,               ``synchroniser``  stop and echo bits of the FIFO reset
                ``link_stop``, ``link_echo``                                  handshake
 queue entries  ``queue_last`` to ``segment_last``          ``qualified``     loaded in ``link_clk`` only after the
                                                                              queue's Gray write count has crossed
 =============  ==========================================  ================  =============================================
 
-The top bit of a Gray count equals the top bit of its binary count, so
-synthesis merges the two and the top bit of the queue's Gray read count
-leaves from ``queue_read[5]``. In mode ``func`` the check takes ``axil_clk``
+The top bit of a Gray count equals the top bit of its binary count. Until
+synthesis kept every register's name, it merged the two, and the top bit of
+the queue's Gray read count left from ``queue_read[5]``, which the entry
+then named. Now ``queue_read_gray[5]`` stands as a flop of its own, and the
+stale name failed the ``crossings`` check in the run of ceefb37. In mode ``func`` the check takes ``axil_clk``
 as part of ``core_clk``, because the SDC generates it from ``core_clk``, so
 the paths between the two need no entry. The two ``sync_bit`` stages in
 ``axil_regs`` sample a reset of their own domain and are not crossings.
