@@ -58,8 +58,8 @@ The last two steps pass when the simulation fails on its planted fault
 Layout
 ------
 
-``runs/final_layout.png`` is this run's GDS, drawn by
-``scripts/layout_picture.py`` with the platform's layer properties.
+``runs/final_layout.png`` was drawn from this run's GDS by
+``scripts/layout_picture.py`` until the closure run replaced it.
 
 Clock and SRAM input slew after the run
 ---------------------------------------

@@ -49,4 +49,10 @@ FIFO pointer proof     99c6fd5  formal     --              --           --      
 ECO trial (xsenc_eco   59417dc  GDS,       +0.667 core,    0            +0.032   --        0      +0 logic cells    ECO revision trial on the
 on the a30f8e4                  partial    +0.757 link                  at fast                   changed           clean-checkout base
 base)                           sign-off   (4.0/4.4 ns)
+closure run (clean     ceefb37, GDS,       setup +0.083    0            +0.044   0         0      1,103,538 cell    Closure sign-off run
+checkout to repair,    8b98327  sign-off   (sign-off                    at fast                   (sign-off)
+continued from the                         view)
+slew stage; verdict
+FAIL on crossings
+and die area)
 =====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
