@@ -39,6 +39,13 @@ The die adds 10.08 um on the west and east and 11.34 um on the north and
 south, so the routing tracks that start at the die origin fall on the
 cells' pin grid.
 
+At the RTL freeze this gave a core of 3,880.80 x 1,292.76 um, and the die
+of 3,900.96 x 1,315.44 um became a limit of the specification. The
+floorplan now places that frozen core and only checks that the sizing
+above still lands within ten sites of it, because the synthesis that keeps
+every register's name sized the core one site wider and the die broke its
+limit by 631 um2 (runs, Closure sign-off run).
+
 The macro sizes come from the kit's LEF files:
 
 ===================================  ================  =====  ============
