@@ -147,7 +147,21 @@ own estimate.
 Own checks
 ----------
 
-@OWN@
+The summary of ``make signoff`` at 8b98327, which ended at 22:14::
+
+    flow: pass
+    signoff run: FAIL
+    floorplan and scan check: pass
+    clock tree check: pass
+    scan shift simulation: pass
+    four-state reset simulation: pass
+    scan shift simulation fails on a cut chain: pass
+    reset simulation fails on a flop without reset: pass
+
+The FIFO pointer proof joined ``make signoff`` after that commit. It ran on
+its own at 99c6fd5 from 19:35: ``make fifo-proof`` passed every task and
+``make fifo-proof-fault`` failed both proofs on the planted binary
+pointers, as it must (runs, Output FIFO pointer proof).
 
 Not run in this record: a repeat of the repair and later stages in the
 second build, the ECO revision (``make signoff`` does not build it yet),
