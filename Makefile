@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 BUILD ?= build/xsenc
 DESIGN_JSON ?= design.json
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 export XSENC_BUILD := $(BUILD)
 export XSENC_DESIGN_JSON := $(DESIGN_JSON)

@@ -586,8 +586,9 @@ remove its hash file. Each stage's log is in ``build/xsenc/logs/``, and
 make prints the stage's progress lines and its time.
 
 Every OpenROAD script sets its thread count from the make variable
-``THREADS`` (4 by default), so that runs repeat exactly and two can run side
-by side. The kit's files are read where they are installed: the cells from
+``THREADS`` (8 by default), so that runs repeat exactly. Placement and
+routing give the same database only at the same count, and the count is
+part of every stage's hash. The kit's files are read where they are installed: the cells from
 the ORFS platform folder, the SRAM views from the kit's ``sg13g2_sram``
 folder.
 
