@@ -192,14 +192,15 @@ check-clock-tree: $(CLOCK_STAGE)
 -include eco/eco.mk
 
 # Sign-off
-# The whole flow is brought up to date, then the sign-off command judges the
-# design in both modes, and the project's own checks cover what it does not
-# measure. Every step runs even when an earlier one fails, and the summary
-# names each one's result.
+# The whole flow is brought up to date, with the hand-off views, and the
+# clock tree check reads the final database, since the revision's check
+# compares with its figures. Then the block's sign-off and own checks run
+# beside the ECO revision's build and sign-off. Every step runs even when an
+# earlier one fails, and the summary names each one's result.
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/xsenc
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff layout-picture
+.PHONY: signoff signoff-block layout-picture
 
 # Picture of the final GDS for the run records (runs/final_layout.png)
 layout-picture: gds
@@ -207,16 +208,38 @@ layout-picture: gds
 
 signoff:
 	@mkdir -p $(BUILD)/logs; \
+	summary=$(BUILD)/logs/signoff_flow_summary.txt; : > $$summary; \
+	rm -f $(BUILD)/logs/signoff_summary.txt $(ECO_BUILD)/logs/signoff_summary.txt; \
+	step() { \
+	  name=$$1; shift; \
+	  echo "signoff: $$name"; \
+	  if "$$@"; then echo "$$name: pass" >> $$summary; else echo "$$name: FAIL" >> $$summary; fi; \
+	}; \
+	start=$$(date +%s); \
+	step flow $(MAKE) --no-print-directory gds views; \
+	step "clock tree check" $(MAKE) --no-print-directory check-clock-tree CLOCK_STAGE=final; \
+	echo "signoff: flow done in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory -j 2 signoff-block eco-signoff; \
+	echo "signoff: done in $$(( $$(date +%s) - start )) s"; \
+	echo; echo "signoff summary, block xsenc:"; cat $$summary $(BUILD)/logs/signoff_summary.txt; \
+	echo; echo "signoff summary, revision xsenc_eco:"; cat $(ECO_BUILD)/logs/signoff_summary.txt; \
+	failed=0; \
+	for file in $$summary $(BUILD)/logs/signoff_summary.txt $(ECO_BUILD)/logs/signoff_summary.txt; do \
+	  if [ ! -s $$file ]; then echo "signoff: no summary in $$file"; failed=1; fi; \
+	  if grep -q FAIL $$file 2>/dev/null; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+signoff-block:
+	@mkdir -p $(BUILD)/logs; \
 	summary=$(BUILD)/logs/signoff_summary.txt; : > $$summary; \
 	step() { \
 	  name=$$1; shift; \
 	  echo "signoff: $$name"; \
 	  if "$$@"; then echo "$$name: pass" >> $$summary; else echo "$$name: FAIL" >> $$summary; fi; \
 	}; \
-	step flow $(MAKE) --no-print-directory gds views; \
 	step "signoff run" signoff run signoff/xsenc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
 	step "floorplan and scan check" $(MAKE) --no-print-directory check-floorplan; \
-	step "clock tree check" $(MAKE) --no-print-directory check-clock-tree CLOCK_STAGE=final; \
 	step "scan shift simulation" $(MAKE) --no-print-directory scan-shift; \
 	step "four-state reset simulation" $(MAKE) --no-print-directory reset-xcheck; \
 	step "scan shift simulation fails on a cut chain" $(MAKE) --no-print-directory scan-shift-fault; \

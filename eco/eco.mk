@@ -6,7 +6,7 @@ ECO_SETTINGS = eco/session.tcl eco/xsenc_eco_func.sdc flow/pins.tcl flow/corners
 ECO_SIGNOFF_VARS = -D build=$(BUILD) -D eco_build=$(ECO_BUILD)
 
 .PHONY: eco eco-stages eco-pins eco-repair eco-final eco-compare eco-gds
-.PHONY: eco-signoff eco-early eco-check-floorplan eco-check-clock-tree
+.PHONY: eco-views eco-signoff eco-early eco-check-floorplan eco-check-clock-tree
 
 # Build the revision from the base's final database
 # The base is taken as it stands, so make gds builds it first. The stages
@@ -42,6 +42,11 @@ eco-gds: eco-final
 	    -rd seal_file= -rd out_file=$(BUILD)/xsenc.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py && \
 	  echo "gds: wrote $(BUILD)/xsenc.gds")
+
+# Hand-off views of the revision, from its own database and GDS
+eco-views:
+	@$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views \
+	  VIEWS_AFTER= VIEWS_GDS_AFTER= VIEWS_FUNC_SDC=eco/xsenc_eco_func.sdc
 
 # Floorplan, pin sides and utilization of the revision
 eco-check-floorplan:
@@ -90,6 +95,7 @@ eco-signoff:
 	  if "$$@"; then echo "$$name: pass" >> $$summary; else echo "$$name: FAIL" >> $$summary; fi; \
 	}; \
 	step "ECO flow" $(MAKE) --no-print-directory eco; \
+	step "ECO views" $(MAKE) --no-print-directory eco-views; \
 	step "signoff run" signoff run signoff/xsenc_eco.toml $(ECO_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS); \
 	step "floorplan, pin and utilization check" $(MAKE) --no-print-directory eco-check-floorplan; \
 	step "clock tree check" $(MAKE) --no-print-directory eco-check-clock-tree; \

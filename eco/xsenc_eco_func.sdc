@@ -38,7 +38,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing models are written with XSENC_SDC_DRIVERS set to 0, because
+# write_timing_model would count the driving cell into every arc.
+if {![info exists ::env(XSENC_SDC_DRIVERS)] || $::env(XSENC_SDC_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers

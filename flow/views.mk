@@ -2,6 +2,13 @@
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SDC_VIEW ?= signoff
+VIEWS_FUNC_SDC ?= flow/xsenc_func.sdc
+
+# Targets that build the database and the GDS that the views are taken from
+# The ECO revision's views clear both, since its own targets build them.
+VIEWS_AFTER ?= final
+VIEWS_GDS_AFTER ?= gds
+
 VIEW_CORNERS := slow typ fast
 VIEW_SETTINGS := flow/views.tcl flow/config.tcl $(DESIGN_JSON) $(BUILD)/final.hash
 export XSENC_VIEWS := $(VIEWS_DIR)
@@ -41,21 +48,21 @@ endef
 
 views: views-gds views-lef views-netlist views-spef views-sdc views-liberty
 
-views-gds: gds
+views-gds: $(VIEWS_GDS_AFTER)
 	$(call view,gds,$(BUILD)/gds.hash,cp $(BUILD)/xsenc.gds $(VIEWS_DIR)/xsenc.gds && echo "views: copied $(BUILD)/xsenc.gds")
 
 # Abstract in the team's pin order
-views-lef: final
+views-lef: $(VIEWS_AFTER)
 	$(call view,lef,flow/views_lef.tcl flow/pins.tcl scripts/lef_pin_order.py rtl/xsenc.sv $(VIEW_SETTINGS),\
 	  $(OPENROAD) flow/views_lef.tcl && \
 	  $(PYTHON) scripts/lef_pin_order.py rtl/xsenc.sv $(VIEWS_DIR)/pin_order.txt $(VIEWS_DIR)/xsenc_unordered.lef $(VIEWS_DIR)/xsenc.lef && \
 	  rm $(VIEWS_DIR)/xsenc_unordered.lef)
 
-views-netlist: final
+views-netlist: $(VIEWS_AFTER)
 	$(call view,netlist,flow/views_netlist.tcl $(VIEW_SETTINGS),$(OPENROAD) flow/views_netlist.tcl)
 
 # Parasitics per corner
-views-spef: final
+views-spef: $(VIEWS_AFTER)
 	$(call view,spef,flow/views.mk $(BUILD)/final.hash,\
 	  $(foreach corner,$(VIEW_CORNERS),\
 	    sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(spef_scale_$(corner)) PF/' $(BUILD)/final.spef > $(VIEWS_DIR)/xsenc_$(corner).spef && \
@@ -63,14 +70,14 @@ views-spef: final
 	    echo "views: wrote $(VIEWS_DIR)/xsenc_$(corner).spef with C_UNIT $(spef_scale_$(corner)) PF" &&) true)
 
 views-sdc: views-spef
-	$(call view,sdc,flow/views_sdc.tcl flow/xsenc_func.sdc flow/xsenc_shift.sdc $(VIEW_SETTINGS) $(VIEWS_DIR)/spef.hash,\
+	$(call view,sdc,flow/views_sdc.tcl $(VIEWS_FUNC_SDC) flow/xsenc_shift.sdc $(VIEW_SETTINGS) $(VIEWS_DIR)/spef.hash,\
 	  for mode in func shift; do \
-	    XSENC_VIEW_MODE=$$mode XSENC_SDC_VIEW=$(VIEWS_SDC_VIEW) $(OPENROAD) flow/views_sdc.tcl || exit 1; \
+	    XSENC_VIEW_MODE=$$mode XSENC_SDC_VIEW=$(VIEWS_SDC_VIEW) XSENC_VIEW_FUNC_SDC=$(VIEWS_FUNC_SDC) $(OPENROAD) flow/views_sdc.tcl || exit 1; \
 	  done)
 
 # Timing models, one session per corner
 views-liberty: $(addprefix views-liberty-,$(VIEW_CORNERS))
 
 $(addprefix views-liberty-,$(VIEW_CORNERS)): views-liberty-%: views-spef
-	$(call view,liberty-$*,flow/views_liberty.tcl flow/xsenc_func.sdc $(VIEW_SETTINGS) $(VIEWS_DIR)/spef.hash,\
-	  XSENC_VIEW_CORNER=$* XSENC_SDC_VIEW=$(VIEWS_SDC_VIEW) $(OPENROAD) flow/views_liberty.tcl)
+	$(call view,liberty-$*,flow/views_liberty.tcl $(VIEWS_FUNC_SDC) $(VIEW_SETTINGS) $(VIEWS_DIR)/spef.hash,\
+	  XSENC_VIEW_CORNER=$* XSENC_SDC_VIEW=$(VIEWS_SDC_VIEW) XSENC_VIEW_FUNC_SDC=$(VIEWS_FUNC_SDC) $(OPENROAD) flow/views_liberty.tcl)

@@ -31,14 +31,19 @@ proc read_parasitics {} {
 }
 
 # Read the SDC of one mode and stop on any name that matches nothing
+# The ECO revision brings its own functional SDC in XSENC_VIEW_FUNC_SDC.
 proc read_mode {mode} {
   set ::clock_tree_built 1
+  set sdc flow/xsenc_$mode.sdc
+  if {$mode eq "func" && [info exists ::env(XSENC_VIEW_FUNC_SDC)]} {
+    set sdc $::env(XSENC_VIEW_FUNC_SDC)
+  }
   utl::teeStringBegin
-  read_sdc flow/xsenc_$mode.sdc
+  read_sdc $sdc
   set messages [utl::teeStringEnd]
   set unmatched [regexp -all -inline -line {^.*STA-03[0-9][0-9]\].*not found.*$} $messages]
   if {[llength $unmatched]} {
-    error "flow/xsenc_$mode.sdc names objects that do not exist:\n[join $unmatched \n]"
+    error "$sdc names objects that do not exist:\n[join $unmatched \n]"
   }
-  puts "views: read flow/xsenc_$mode.sdc, every name matched"
+  puts "views: read $sdc, every name matched"
 }
