@@ -1300,5 +1300,15 @@ clean-checkout base) placed the pins from x 3,646.56 to 3,890.88 um, 7.2
 um apart, changed no logic cell, added one antenna diode at the
 ``m_axis_tready`` input, rerouted only the 35 stream nets and moved no
 clock wire. The base's own ``electrical`` and ``clocks`` misses carried
-over. ``make signoff`` does not build the revision yet.
+over.
+
+``make signoff`` builds both levels. It brings the block's flow and views
+up to date and runs the block's clock tree check on the final database,
+whose figures the revision's check compares with. It then runs, in a make
+of two jobs, the block's sign-off and own checks (``signoff-block``)
+beside ``eco-signoff``, which builds the revision, writes its views with
+``make eco-views`` and signs it off. The revision's flow is short, so its
+sign-off runs alongside the block's DRC and LVS decks, which take most of
+the time. Each side writes its own summary, and ``make signoff`` fails
+when either names a failure or is missing.
 

@@ -11,7 +11,8 @@ and in two port budgets. You pick the one that matches the chip's
 floorplan.
 
 The outline and pin positions below are those of the placed and routed
-block. The views are built by ``make views`` (section Hand-off views).
+block. The views of both revisions are built by ``make signoff``, or by
+``make views`` and ``make eco-views`` alone (section Hand-off views).
 
 
 Outline and pins
@@ -44,6 +45,23 @@ Apart from the two windows and the block's east end, both long edges are
 lined with SRAM macros, which sit against the edge and block Metal1 to
 Metal4, so no pin can stand there.
 
+In the ECO revision the 35 stream pins move to the north edge, and every
+other pin stays where it is in the base:
+
+======  ============================================  ====  ====================================
+edge    ports                                         pins  position
+======  ============================================  ====  ====================================
+north   ``m_axis_tdata[31:0]``, ``m_axis_tvalid``,    35    Metal2, x 3,646.56 to 3,890.88 um,
+        ``m_axis_tready``, ``m_axis_tlast``                 7.2 um apart, over the free strip
+                                                            east of the precinct buffer SRAMs
+east    ``link_clk``, ``link_rst_n``                  2     as in the base
+======  ============================================  ====  ====================================
+
+The stream pins keep the team's order, from ``m_axis_tdata[31]`` at the
+west end to ``m_axis_tlast`` at the east end. ``link_clk`` and
+``link_rst_n`` stay on the east edge because moving them would change the
+``link_clk`` tree.
+
 The block's signals and its own grid use Metal1 to Metal5 and TopMetal1
 inside the outline. The LEF obstructs those layers over the whole block.
 TopMetal2 over the block is yours.
@@ -66,6 +84,13 @@ ports                                                  clock  direction  base   
 ``s_axil_*`` inputs                                    axil   input      7.3 ns  7.3 ns
 ``s_axil_*`` outputs, ``irq``                          axil   output     7.3 ns  7.3 ns
 =====================================================  =====  =========  ======  ============
+
+In scan shift (mode ``shift``) every clock runs at 20 MHz. Every input,
+``scan_in`` included, has a budget of 20 ns before the pin in its own
+domain's clock, and every output, ``scan_out`` included, needs at most
+20 ns after it. Chains 0 to 5 run on ``core_clk``, chain 6 on ``axil_clk``
+and chain 7 on ``link_clk``. The shift budgets are the same in both
+revisions.
 
 The block's inputs are timed as driven by ``sg13g2_buf_4`` and its outputs
 as loaded with 10 fF. Every port has a buffer at its pin. The sample inputs
@@ -117,7 +142,20 @@ interface description, section Resets.
 Keep all three clocks running while a reset is asserted and until the
 block has left it. A core or link reset also needs the other of those two
 clocks, because the output FIFO leaves reset only after both of its sides
-have seen the reset.
+have seen the reset. Hold each reset at least this long:
+
+================  ===============================================
+reset             minimum assertion
+================  ===============================================
+``core_rst_n``    4 cycles of ``core_clk`` and 4 of ``link_clk``
+``link_rst_n``    4 cycles of ``link_clk`` and 4 of ``core_clk``
+``axil_rst_n``    4 cycles of ``axil_clk`` (8 of ``core_clk``)
+================  ===============================================
+
+At power-up you must assert all three together, because the FIFO pointers
+and the settings have no asynchronous reset. They may then be released in
+any order. Later, each may be asserted alone or with the others, at any
+time, with the outcome that the interface description gives.
 
 After scan shift the flops and the SRAMs hold arbitrary data. Assert all
 three resets before you return to functional mode. The histograms are
@@ -134,18 +172,41 @@ pins are vertical TopMetal1 straps across the full height of the block,
 TopMetal2 straps on them with TopVia2 wherever they cross a strap of their
 own net. The block has no power ring and no TopMetal2 shape.
 
+The chip's TopMetal2 is expected at the kit's reference pitch of 75.6 um
+per net, with the ``VSS`` straps halfway between the ``VDD`` straps. The
+block's sign-off feeds its grid at the crossings of such a grid with its
+own straps: ``VDD`` at x = 33.68 + 75.6 k and y = 24.94 + 75.6 j, ``VSS``
+at x = 23.68 + 75.6 k and y = 62.74 + 75.6 j (k = 0 to 51, j = 0 to 16),
+in um from the die's lower left corner. A coarser chip grid lengthens the
+paths inside the block, and the block's figure below then no longer holds.
+
 The specification's 3% static IR drop per rail is split between the chip
 and the block, because their drops add. The block keeps its own drop
-within 1.0% of the supply, measured from its TopMetal1 pins. Your grid must
-hold every TopMetal1 strap of the block within the remaining 2.0%, at the
-block's power. The block's power has not been run yet.
+within 1.0% of the supply, measured from those landing points. Your grid
+must hold every landing point within the remaining 2.0%, at the block's
+power. The closure sign-off run measured 69.04 mW for the block in the
+sustained workload at the slow corner, and a worst drop of 0.084% inside
+it (runs, Closure sign-off run).
+
+Fill
+----
+
+The block's GDS holds filler cells in every free standard-cell site, so
+its rows need nothing more. It holds no density fill on any layer, and its
+sign-off did not check density. Your fill step must cover the block's
+area on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, working
+from the GDS, since the LEF obstructs the whole outline. The SRAM macros
+are the kit's and are checked as black boxes, as in the kit's own
+flows.
 
 
 Views handed over
 -----------------
 
 Every view is built by the Makefile from a clean checkout, once for each
-revision.
+revision: the base's in ``build/xsenc/views`` and the ECO revision's in
+``build/xsenc_eco/views``. The file names are the same in both folders,
+and both hold the cell ``xsenc``.
 
 ============  ======================================================  ==================
 view          content                                                 revisions
@@ -194,10 +255,13 @@ to the chip's logic or clocking.
 Hand-off views
 --------------
 
-You build the views with ``make views`` from the project's root. They are
-written from the final database of the build folder (``BUILD``, by default
-``build/xsenc``) into its ``views`` folder, or into ``VIEWS_DIR`` if you set
-it. Each view also has a target of its own, and a view is written again
+You build the base's views with ``make views`` from the project's root.
+They are written from the final database of the build folder (``BUILD``, by
+default ``build/xsenc``) into its ``views`` folder, or into ``VIEWS_DIR`` if
+you set it. ``make eco-views`` writes the ECO revision's views from its own
+final database and GDS in ``build/xsenc_eco`` (``ECO_BUILD``), with the
+revision's functional SDC, into ``build/xsenc_eco/views``. It expects
+``make eco`` to have built the revision. Each view also has a target of its own, and a view is written again
 only when the hash of its inputs changes. On a routed database of the
 block the whole set took about 3.5 minutes.
 
@@ -254,5 +318,6 @@ reads its variant from ``XSENC_SDC_VIEW``, so a copy would not read the same
 elsewhere. The written files hold the values that sign-off reads
 (variant ``signoff``), without the comments. The reasons for the
 exceptions are in the implementation guide, section Constraints, and what
-the chip needs of them is in Clocks and Resets above. To write the views
-with the ECO revision's budgets, set ``VIEWS_SDC_VIEW=eco``.
+the chip needs of them is in Clocks and Resets above. The ECO revision's
+functional SDC, ``eco/xsenc_eco_func.sdc``, is the base's sign-off reading
+with the two revised budgets, and is read and written the same way.
