@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 FORMAL_BUILD ?= build/formal
 FORMAL_JOBS ?= 2
-FORMAL_TIMEOUT ?= 900
+FORMAL_TIMEOUT ?= 2460
 FORMAL_TASKS := writes reads cover bmc
 FORMAL_FAULT := $(FORMAL_BUILD)/fault
 FORMAL_PROGRESS := \] engine_[0-9]+: (abc|smtbmc) |summary: +(Elapsed clock|engine_|failed|reached|counterexample)|DONE|ERROR
@@ -21,7 +21,9 @@ engine_time = start=$$(grep -m1 'engine_0: starting process' $(1)/logfile.txt 2>
 
 # Sby takes the source files relative to the folder it runs in. It can hang
 # after a task's own timeout, so the whole run is stopped after
-# FORMAL_TIMEOUT seconds too. A task passes only on PASS in its status file,
+# FORMAL_TIMEOUT seconds too. The bounded task takes about 8 minutes alone,
+# but beside both levels' sign-off in make signoff it passed 840 s without
+# an answer, so each task gets 2,400 s. A task passes only on PASS in its status file,
 # so a failed, undecided, timed-out or missing task fails the target.
 fifo-proof:
 	@mkdir -p $(FORMAL_BUILD)
