@@ -208,7 +208,11 @@ run.
        every corner, with each macro clock pin 0.041 to 0.406 ns ahead of
        its flops at slow, and the ``slack`` check passes setup at every
        corner. The first placed run, with ideal clocks, had +0.50 to
-       +0.81 ns.
+       +0.81 ns. In the sign-off run of both levels the read paths keep
+       +0.737 to +0.953 ns at slow, and every macro clock pin leads its
+       flops at every corner (by 0.043 ns at least, at fast). Leading by
+       up to 0.22 ns at slow, the pins also set the early end of the
+       ``core_clk`` skew miss listed in the implementation guide.
    * - DR-13
      - medium
      - Sizing the outline from the synthesized area counts flops before

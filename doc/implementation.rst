@@ -1243,14 +1243,21 @@ fixed. The tree stage now moves such sinks (Building the trees).
 Open items
 ~~~~~~~~~~
 
-- On the tree stage, with placement parasitics, three SRAM ports trail one
-  of their flops at the fast corner by up to 0.016 ns in the run of
-  ceefb37, because the ports are hung to lead by 0.05 ns at slow only
-  (runs, Closure trials after the clean-checkout run). The tree's skew
-  passes at every corner there (``core_clk`` 0.495 ns at slow). In a trial
-  tree it read 0.675 ns, with two leaf buffers in the north-east corner 865
-  um from their parent, so the tree builder's topology can still put the
-  latest sinks far from the rest.
+- ``core_clk`` skew at the slow corner is 0.701 ns on the final database
+  of the sign-off run of both levels, against 0.6 ns, and the tree stage
+  read 0.680 ns (runs, Sign-off run of both levels). The closure run's final
+  database read 0.398 ns, so the tree stage does not hold the limit from one
+  placement to the next. Two causes set the two ends. The SRAM ports climb
+  one tree node at a time and overshoot the 0.05 ns lead by up to 0.17 ns,
+  so the earliest port arrives 0.40 ns before the mean. A level-7 buffer
+  stands 850 um from its six leaf buffers in the north-east corner, since
+  the far-buffer rule moves loads only to a net of the same depth with
+  room, and its registers arrive 0.30 ns after the mean. A trial that
+  trimmed the port leads with small buffers while keeping them at the fast
+  corner passed every fast item but left 0.668 ns at slow, and was not
+  adopted. The next step is to move such a buffer to its loads, or give the
+  far group a buffer of its own, and to trim the port leads with a finer
+  step judged at the fast corner in a session of its own.
 - The density of metal and active fill is not checked by the sign-off run.
   The kit's density deck, run once on the first route's GDS, found every
   metal layer under its minimum (Metal1 25.7% to Metal5 12.2% against 35%)

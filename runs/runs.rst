@@ -7,52 +7,59 @@ clock tree. Hold is the worst hold slack that the run reports (none before
 the tree is built, where hold is not yet repaired). Area is the standard
 cell area of the placed design.
 
-=====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
-run                    commit   stage      WNS (ns)        TNS (ns)     hold     overflow  DRC    area (um2)        record
-=====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
-first synthesis        between  synthesis  --              --           --       --        --     897,848 (synth)   First synthesis and the choice
-(N_CAND = 16)          e1cf4ec                                                                                      of N_CAND
+=====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================
+run                    commit    stage      WNS (ns)        TNS (ns)     hold     overflow  DRC    area (um2)        record
+=====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================
+first synthesis        between   synthesis  --              --           --       --        --     897,848 (synth)   First synthesis and the choice
+(N_CAND = 16)          e1cf4ec                                                                                       of N_CAND
                        and
                        cdc3b93
-first placement        cdc3b93  global     core +0.247,    0            not run  0         not    not recorded      First placement on the
-(N_CAND = 8)                    placement  axil +5.261,                                    run                      designed floorplan
-                                           link +0.502
-trimmed placement      cc5d29c  global     core +0.379,    0            not run  0         not    963,855           Trimmed design, placed
-                                placement  axil +4.945,                                    run
-                                           link +0.507
-first route            cc5d29c  GDS        func setup      -0.637       -0.113   0         0      963,855 placed    First route to GDS
-(sign-off timing                           -0.169 at slow  (func,       at fast                   
-of the routed                                              slow)
+first placement        cdc3b93   global     core +0.247,    0            not run  0         not    not recorded      First placement on the
+(N_CAND = 8)                     placement  axil +5.261,                                    run                      designed floorplan
+                                            link +0.502
+trimmed placement      cc5d29c   global     core +0.379,    0            not run  0         not    963,855           Trimmed design, placed
+                                 placement  axil +4.945,                                    run
+                                            link +0.507
+first route            cc5d29c   GDS        func setup      -0.637       -0.113   0         0      963,855 placed    First route to GDS
+(sign-off timing                            -0.169 at slow  (func,       at fast                   
+of the routed                                               slow)
 database)
-second route           20403ab  GDS,       setup +0.677    0            +0.029   0         0      2,778,772 core    Second route with scan chains
-(scan chains, repair,           sign-off   (sign-off                    at fast                   (with macros)
-slew stage; verdict                        view)
+second route           20403ab   GDS,       setup +0.677    0            +0.029   0         0      2,778,772 core    Second route with scan chains
+(scan chains, repair,            sign-off   (sign-off                    at fast                   (with macros)
+slew stage; verdict                         view)
 FAIL on clock slew)
-clean checkout         a30f8e4  GDS,       setup +0.667    0            +0.032   0         0      1,100,290 cell    Sign-off run from a clean
-(make signoff from an           sign-off   (sign-off                    at fast                   (sign-off)        checkout
-empty folder; verdict                      view)
+clean checkout         a30f8e4   GDS,       setup +0.667    0            +0.032   0         0      1,100,290 cell    Sign-off run from a clean
+(make signoff from an            sign-off   (sign-off                    at fast                   (sign-off)        checkout
+empty folder; verdict                       view)
 OPEN)
-slew trial (new slew   604aa19  slew       setup +0.677    0            +0.013   --        0      not recorded      Sign-off run from a clean
-stage on the second             stage,     (partial run)                at fast                                     checkout, last section
-route's repaired                final
+slew trial (new slew   604aa19   slew       setup +0.677    0            +0.013   --        0      not recorded      Sign-off run from a clean
+stage on the second              stage,     (partial run)                at fast                                     checkout, last section
+route's repaired                 final
 database)
-closure trials         0ddf40c  tree       core +0.188     0            +0.075   --        --     not recorded      Closure trials after the
-(names kept in         to       stage      (placement                   at fast                                     clean-checkout run
-synthesis, far sinks,  a93e35e             parasitics)
+closure trials         0ddf40c   tree       core +0.188     0            +0.075   --        --     not recorded      Closure trials after the
+(names kept in         to        stage      (placement                   at fast                                     clean-checkout run
+synthesis, far sinks,  a93e35e              parasitics)
 SRAM inputs ended)
-repeatability          a30f8e4  GDS        core -0.201 /   --           --       --        --     --                Repeatability of the flow
-(two builds of one              (compared) -0.223 (flow
-flow compared)                             view, routed)
-FIFO pointer proof     99c6fd5  formal     --              --           --       --        --     --                Output FIFO pointer proof
+repeatability          a30f8e4   GDS        core -0.201 /   --           --       --        --     --                Repeatability of the flow
+(two builds of one               compared   -0.223 (flow
+flow compared)                              view, routed)
+FIFO pointer proof     99c6fd5   formal     --              --           --       --        --     --                Output FIFO pointer proof
 (PDR, 2-word banks;
 30 steps full size)
-ECO trial (xsenc_eco   59417dc  GDS,       +0.667 core,    0            +0.032   --        0      +0 logic cells    ECO revision trial on the
-on the a30f8e4                  partial    +0.757 link                  at fast                   changed           clean-checkout base
-base)                           sign-off   (4.0/4.4 ns)
-closure run (clean     ceefb37, GDS,       setup +0.083    0            +0.044   0         0      1,103,538 cell    Closure sign-off run
-checkout to repair,    8b98327  sign-off   (sign-off                    at fast                   (sign-off)
-continued from the                         view)
+ECO trial (xsenc_eco   59417dc   GDS,       +0.667 core,    0            +0.032   --        0      +0 logic cells    ECO revision trial on the
+on the a30f8e4                   partial    +0.757 link                  at fast                   changed           clean-checkout base
+base)                            sign-off   (4.0/4.4 ns)
+closure run (clean     ceefb37,  GDS,       setup +0.083    0            +0.044   0         0      1,103,538 cell    Closure sign-off run
+checkout to repair,    8b98327   sign-off   (sign-off                    at fast                   (sign-off)
+continued from the                          view)
 slew stage; verdict
 FAIL on crossings
 and die area)
-=====================  =======  =========  ==============  ===========  =======  ========  =====  ================  ==============================
+both levels (block     4f1e3dc,  GDS,       setup +0.240    0            +0.061   0         0      1,105,585 cell    Sign-off run of both levels
+from a clean           8483df1   sign-off   (sign-off                    at fast                   (sign-off)
+checkout on 8                    of both    view), same in
+threads, ECO beside              levels     the revision
+its sign-off; own
+clock tree check
+FAIL at slow)
+=====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================

@@ -83,10 +83,10 @@ sign-off's corner scaling):
 figure            tree, after   global route  routed,       after repair  final
                   repair        after repair  extracted
 ================  ============  ============  ============  ============  ============
-setup, slow       +0.039        -0.070        +0.121        +0.677   +0.677
+setup, slow       +0.039        -0.070        +0.121        +0.677        +0.677
                   (core_clk)    (axil_clk)    (axil_clk)
-hold, slow        +0.090        +0.077        -0.005        +0.093   +0.093
-hold, fast        +0.080        +0.046        -0.031        +0.029   +0.029
+hold, slow        +0.090        +0.077        -0.005        +0.093        +0.093
+hold, fast        +0.080        +0.046        -0.031        +0.029        +0.029
 ================  ============  ============  ============  ============  ============
 
 The tree stage took 1,018 s, the route stage 5,747 s (three rounds of
