@@ -970,6 +970,15 @@ so its clock keeps the arrival of its level. Where every such buffer is
 full, the register gets a copy of its own buffer beside it, fed from the
 same parent net. The stage reports the five slowest clock pins at the end.
 
+A whole group can stand far from its buffer too. On the tree stage of
+4f1e3dc a level-7 buffer stood in the channel between the FIFO SRAMs,
+about 850 um from all six of its leaf buffers in the north-east corner,
+and its registers arrived 0.30 ns after the mean. A tree buffer with three
+or more loads, none of them within 300 um, therefore moves to the centre of
+its loads before the tree is legalized, so that one wire from its parent
+replaces the long ones. Trunk buffers, which drive one or two loads at a
+set spacing, keep their places.
+
 SRAM clock ports
 ~~~~~~~~~~~~~~~~
 
@@ -982,8 +991,19 @@ script. Each port (both ports of a histogram, which share one clock) gets
 an ``sg13g2_buf_8`` of its own beside its clock pin. The script finds the
 port's flops, takes the tree node above the leaf of the earliest of them,
 and moves the buffer's input up the tree one node at a time until the port
-leads that flop by at least 0.05 ns at the slow corner. A node that already
-drives 8 cells is passed over.
+leads that flop by at least 0.05 ns at the slow corner and by 0.02 ns on
+the early arrivals, which are the fast corner's. A node that already
+drives 8 cells is passed over. The fast lead is needed because a port's
+clock runs through a long wire, whose delay shrinks less than the cells'
+towards fast: on the tree stage of 4f1e3dc ``u_of0`` A_CLK led by 0.074 ns
+at slow and trailed by 0.017 ns at fast.
+
+One node up is often 0.1 to 0.2 ns more lead than the port needs, and the
+earliest port sets the early end of the ``core_clk`` skew. Where a port
+leads by more than 0.10 ns at slow, ``sg13g2_buf_1`` cells go in ahead of
+its buffer, one at a time and at most four, while the port keeps both
+leads. Each costs about 0.14 ns at slow and 0.06 ns at fast, so the fast
+lead stops most of them.
 
 The flops of a read port are those that capture its ``DOUT``. For
 ``A_CLK`` of the FIFO macros, which writes on ``core_clk`` while the read
@@ -1245,19 +1265,16 @@ Open items
 
 - ``core_clk`` skew at the slow corner is 0.701 ns on the final database
   of the sign-off run of both levels, against 0.6 ns, and the tree stage
-  read 0.680 ns (runs, Sign-off run of both levels). The closure run's final
-  database read 0.398 ns, so the tree stage does not hold the limit from one
-  placement to the next. Two causes set the two ends. The SRAM ports climb
-  one tree node at a time and overshoot the 0.05 ns lead by up to 0.17 ns,
-  so the earliest port arrives 0.40 ns before the mean. A level-7 buffer
-  stands 850 um from its six leaf buffers in the north-east corner, since
-  the far-buffer rule moves loads only to a net of the same depth with
-  room, and its registers arrive 0.30 ns after the mean. A trial that
-  trimmed the port leads with small buffers while keeping them at the fast
-  corner passed every fast item but left 0.668 ns at slow, and was not
-  adopted. The next step is to move such a buffer to its loads, or give the
-  far group a buffer of its own, and to trim the port leads with a finer
-  step judged at the fast corner in a session of its own.
+  read 0.680 ns (runs, Sign-off run of both levels). The closure run's
+  final database read 0.398 ns, so the tree stage did not hold the limit
+  from one placement to the next. The SRAM ports overshot their lead, and
+  a level-7 buffer stood 850 um from its leaf buffers. The port trims and
+  the move of far tree buffers (sections Building the trees and SRAM clock
+  ports) came after that run. On its placement they read 0.601 ns at slow
+  on the tree stage, with every fast-corner item passing, but they have not
+  been routed yet. The earliest sink is then ``u_pb0`` A_CLK, 0.174 ns
+  ahead of its flops, whose fast lead allows no ``sg13g2_buf_1``; a finer
+  trim step is the next thing to try.
 - The density of metal and active fill is not checked by the sign-off run.
   The kit's density deck, run once on the first route's GDS, found every
   metal layer under its minimum (Metal1 25.7% to Metal5 12.2% against 35%)

@@ -175,6 +175,48 @@ dict for {position nets} $levels {
   }
 }
 puts "cts: $moved far sinks and buffers moved, $split registers given a buffer of their own"
+
+# Move a tree buffer to its loads where none stands near it
+# In the run of 4f1e3dc a level-7 buffer stood in the channel between the
+# FIFO SRAMs, 850 um from its six leaf buffers in the north-east corner,
+# and drove 0.273 pF of wire; its registers were the latest core_clk sinks.
+# Such a buffer moves to the centre of its loads, so that one wire from its
+# parent replaces the six long ones. Trunk buffers, which drive one or two
+# loads at a set spacing, stay.
+set relocated 0
+dict for {position nets} $levels {
+  foreach net $nets {
+    set driver [driver_of $net]
+    set output [$driver findITerm X]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 3} continue
+    set near 0
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      if {[distance $output $load] <= $far_node} {
+        incr near
+      }
+    }
+    if {$near} continue
+    set centre_x [expr {round(double($sum_x) / [llength $loads])}]
+    set centre_y [expr {round(double($sum_y) / [llength $loads])}]
+    lassign [$driver getLocation] old_x old_y
+    $driver setLocation $centre_x $centre_y
+    puts [format "cts: %s moved %.0f um to the centre of its %d loads" [$driver getName] \
+      [expr {(abs($centre_x - $old_x) + abs($centre_y - $old_y)) / double($dbu)}] [llength $loads]]
+    incr relocated
+  }
+}
+puts "cts: $relocated tree buffers moved to their loads"
 estimate_parasitics -placement
 
 # Legalize the tree
@@ -185,18 +227,33 @@ estimate_parasitics -placement
 # Each port gets a buffer of its own near its clock pin. The buffer is fed
 # from the tree node above the leaf of its earliest flop, and moved up one
 # node at a time until the port leads that flop by at least 0.05 ns at the
-# slow corner. A node that already drives 8 cells is passed over, since the
+# slow corner, and by 0.02 ns on the early arrivals, which are the fast
+# corner's. A node that already drives 8 cells is passed over, since the
 # kit's fanout limit of 8 holds on clock nets. The flops are the capture
 # flops of the read data, or for a write port on another clock, the flops
 # that drive its address and data.
 set macro_lead 0.05
+set macro_fast_lead 0.02
+set macro_lead_max 0.10
+set macro_trims 4
 set macro_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set macro_trim [[ord::get_db] findMaster sg13g2_buf_1]
 
 # The timer must be brought up to date before arrivals are read
-proc clock_arrival {iterm} {
+proc clock_arrival {iterm {min_max max}} {
   set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
   return [expr {[$path arrival] * 1e9}]
+}
+
+# Lead of a port over its earliest flop, late arrivals and early arrivals
+proc port_leads {macro pins flops} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set port [$macro findITerm [lindex $pins 0]]
+  set late [expr {[tcl::mathfunc::min {*}[lmap flop $flops {clock_arrival $flop}]] - [clock_arrival $port]}]
+  set early [expr {[tcl::mathfunc::min {*}[lmap flop $flops {clock_arrival $flop min}]] - [clock_arrival $port min]}]
+  return [list $late $early]
 }
 
 proc clock_iterm {inst} {
@@ -286,11 +343,8 @@ dict for {key pins} $macro_ports {
   foreach node $nodes {
     if {[llength [$node getITerms]] > 8} continue
     [$buffer findITerm A] connect $node
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set port_time [clock_arrival [$macro findITerm [lindex $pins 0]]]
-    set earliest [tcl::mathfunc::min {*}[lmap flop $flops {clock_arrival $flop}]]
-    if {$earliest - $port_time >= $macro_lead} {
+    lassign [port_leads $macro $pins $flops] lead fast_lead
+    if {$lead >= $macro_lead && $fast_lead >= $macro_fast_lead} {
       set placed 1
       break
     }
@@ -299,8 +353,41 @@ dict for {key pins} $macro_ports {
   if {!$placed} {
     error "cts: $macro_name $pins cannot lead its flops by $macro_lead ns"
   }
-  puts [format "cts: %-34s %-11s fed from %s, %.3f ns ahead of %d flops at slow" $macro_name [join $pins ,] \
-    [$node getName] [expr {$earliest - $port_time}] [llength $flops]]
+
+  # Trim the lead with small buffers ahead of the port buffer
+  # One node up is often 0.1 to 0.2 ns more than the port needs. In the run
+  # of 4f1e3dc the ports led their flops by 0.08 to 0.24 ns at slow, and the
+  # earliest port set the core_clk skew of the routed database (0.70 ns).
+  # A buffer goes in at a time, next to the port buffer, while the port
+  # keeps both leads.
+  set trims 0
+  while {$lead > $macro_lead_max && $trims < $macro_trims} {
+    set feed [[$buffer findITerm A] getNet]
+    set trim_name ${name}_trim_$trims
+    set trim [odb::dbInst_create $block $macro_trim $trim_name]
+    set trim_net [odb::dbNet_create $block ${trim_name}_net]
+    $trim_net setSigType CLOCK
+    $trim setLocation $pin_x $pin_y
+    $trim setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$trim findITerm A] connect $feed
+    [$trim findITerm X] connect $trim_net
+    [$buffer findITerm A] connect $trim_net
+    lassign [port_leads $macro $pins $flops] trial fast_trial
+    if {$trial < $macro_lead || $fast_trial < $macro_fast_lead} {
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $trim_net
+      [$buffer findITerm A] connect $feed
+      break
+    }
+    set lead $trial
+    set fast_lead $fast_trial
+    incr trims
+  }
+  port_leads $macro $pins $flops
+  puts [format "cts: %-34s %-11s fed from %s through %d trim buffers, %.3f ns ahead of %d flops at slow, %.3f early" \
+    $macro_name [join $pins ,] [$node getName] $trims $lead [llength $flops] $fast_lead]
 }
 detailed_placement
 estimate_parasitics -placement

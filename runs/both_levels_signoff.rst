@@ -121,15 +121,37 @@ The tree stage's own reading on placement parasitics was as bad: 0.680 ns
 of ``core_clk`` skew at slow, and at fast ``u_of0`` A_CLK trailed its
 write flops by 0.017 ns.
 
-A trial of the tree stage on this run's placement, on 4 threads, judged
-each port's lead also on the early (fast) arrivals and put up to four
-``sg13g2_buf_1`` in front of a port buffer while the port kept 0.05 ns of
-lead at slow and 0.02 ns on the early arrivals. Every fast-corner item then
-passed, but the slow skew only fell to 0.668 ns. Each ``sg13g2_buf_1``
-costs about 0.14 ns at slow and 0.06 ns at fast, and the ports' clock
-paths run through long wires whose delay shrinks less than the cells'
-towards fast, so the fast lead stops most trims. The trial was not
-adopted, and the flow is unchanged.
+Two trials of the tree stage then ran on this run's placement, after
+``make signoff`` had ended, and were judged by the clock tree check at the
+slow and fast corners on placement parasitics.
+
+The first, on 4 threads, judged each port's lead also on the early (fast)
+arrivals and put up to four ``sg13g2_buf_1`` in front of a port buffer
+while the port kept 0.05 ns of lead at slow and 0.02 ns on the early
+arrivals. Every fast-corner item then passed, but the slow skew only fell
+to 0.668 ns. Each ``sg13g2_buf_1`` costs about 0.14 ns at slow and 0.06 ns
+at fast, and the ports' clock paths run through long wires whose delay
+shrinks less than the cells' towards fast, so the fast lead stops most
+trims.
+
+The second, on 8 threads, added a move of every tree buffer with three or
+more loads, none within 300 um, to the centre of its loads. It moved two
+level-7 buffers, by 849 and 696 um, one of them
+``clkbuf_7_125__f_core_clk_regs``:
+
+=====================  ===============  ===============  ===============
+tree stage, slow       run of record    trims only       trims and move
+=====================  ===============  ===============  ===============
+``core_clk`` skew      0.680 ns         0.668 ns         0.601 ns
+latest sink            2.375 ns         2.375 ns         2.308 ns
+earliest sink          1.695 ns         1.707 ns         1.707 ns
+                       (``u_lw0``)      (``u_pb0``)      (``u_pb0``)
+fast-corner items      one port         all pass         all pass
+                       trails
+=====================  ===============  ===============  ===============
+
+Both changes are in the tree stage since this run, but neither has been
+routed, and 0.601 ns is still over the limit on placement parasitics.
 
 ECO revision
 ------------
