@@ -150,7 +150,9 @@ fast-corner items      one port         all pass         all pass
                        trails
 =====================  ===============  ===============  ===============
 
-Both changes are in the tree stage since this run, but neither has been
+Both changes are in the tree stage since dde4bd0. That commit's tree
+stage, run again on the same placement on 8 threads, wrote a ``cts.odb``
+equal byte for byte to the second trial's. Neither change has been
 routed, and 0.601 ns is still over the limit on placement parasitics.
 
 ECO revision
