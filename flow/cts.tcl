@@ -237,7 +237,7 @@ set macro_fast_lead 0.02
 set macro_lead_max 0.10
 set macro_trims 4
 set macro_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set macro_trim [[ord::get_db] findMaster sg13g2_buf_1]
+set macro_trims_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # The timer must be brought up to date before arrivals are read
 proc clock_arrival {iterm {min_max max}} {
@@ -359,28 +359,36 @@ dict for {key pins} $macro_ports {
   # of 4f1e3dc the ports led their flops by 0.08 to 0.24 ns at slow, and the
   # earliest port set the core_clk skew of the routed database (0.70 ns).
   # A buffer goes in at a time, next to the port buffer, while the port
-  # keeps both leads.
+  # keeps both leads. Where a sg13g2_buf_1 takes too much of the early lead
+  # (about 0.06 ns at fast), the stronger and quicker sizes are tried next.
+  # On the last run's placement u_pb0 A_CLK led by 0.177 ns at slow and
+  # 0.065 ns at fast, so only a trim of at most about 0.045 ns at fast fits.
   set trims 0
   while {$lead > $macro_lead_max && $trims < $macro_trims} {
     set feed [[$buffer findITerm A] getNet]
     set trim_name ${name}_trim_$trims
-    set trim [odb::dbInst_create $block $macro_trim $trim_name]
-    set trim_net [odb::dbNet_create $block ${trim_name}_net]
-    $trim_net setSigType CLOCK
-    $trim setLocation $pin_x $pin_y
-    $trim setPlacementStatus PLACED
-    [$buffer findITerm A] disconnect
-    [$trim findITerm A] connect $feed
-    [$trim findITerm X] connect $trim_net
-    [$buffer findITerm A] connect $trim_net
-    lassign [port_leads $macro $pins $flops] trial fast_trial
-    if {$trial < $macro_lead || $fast_trial < $macro_fast_lead} {
+    set trimmed 0
+    foreach cell $macro_trims_cells {
+      set trim [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $trim_name]
+      set trim_net [odb::dbNet_create $block ${trim_name}_net]
+      $trim_net setSigType CLOCK
+      $trim setLocation $pin_x $pin_y
+      $trim setPlacementStatus PLACED
+      [$buffer findITerm A] disconnect
+      [$trim findITerm A] connect $feed
+      [$trim findITerm X] connect $trim_net
+      [$buffer findITerm A] connect $trim_net
+      lassign [port_leads $macro $pins $flops] trial fast_trial
+      if {$trial >= $macro_lead && $fast_trial >= $macro_fast_lead} {
+        set trimmed 1
+        break
+      }
       [$buffer findITerm A] disconnect
       odb::dbInst_destroy $trim
       odb::dbNet_destroy $trim_net
       [$buffer findITerm A] connect $feed
-      break
     }
+    if {!$trimmed} break
     set lead $trial
     set fast_lead $fast_trial
     incr trims

@@ -36,6 +36,18 @@ estimate_parasitics -global_routing
 
 # Protect long nets against antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+
+# Repair hold again on the nets as now routed
+# In the run of 360e076 hold repair left core_clk at +0.050 ns at fast, and
+# after the incremental route and the antenna repair four scan paths into
+# the gated wavelet trees read -0.042 ns, so detailed routing was not
+# started. The repair is therefore run once more on the final global route.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_hold.rpt
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
