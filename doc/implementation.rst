@@ -1003,7 +1003,10 @@ earliest port sets the early end of the ``core_clk`` skew. Where a port
 leads by more than 0.10 ns at slow, ``sg13g2_buf_1`` cells go in ahead of
 its buffer, one at a time and at most four, while the port keeps both
 leads. Each costs about 0.14 ns at slow and 0.06 ns at fast, so the fast
-lead stops most of them.
+lead stops many of them. Where a ``sg13g2_buf_1`` would take too much of
+the fast lead, ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` are tried in that order, since the stronger cells are
+quicker at the small load of a port buffer's input.
 
 The flops of a read port are those that capture its ``DOUT``. For
 ``A_CLK`` of the FIFO macros, which writes on ``core_clk`` while the read
@@ -1057,7 +1060,13 @@ Metal4 and Metal5 for the router's pin access and detours. The stage times
 the global route, runs ``repair_design``, setup and hold repair once more
 (hold margin 0.05 ns), legalizes and routes the changed nets again. It then
 places ``sg13g2_antennanp`` diodes where the global route breaks the
-antenna rules, and writes ``grt.odb``.
+antenna rules. Hold is then repaired once more on the global route as it
+now stands, the changed nets are routed again and the antenna repair is
+repeated, and the stage writes ``grt.odb``. The second hold repair was
+added after the run of 360e076, in which the first repair left ``core_clk``
+at +0.050 ns at fast and the incremental route and the antenna repair took
+four scan paths into the gated wavelet trees to -0.042 ns, so detailed
+routing did not start.
 
 Detailed routing starts only if the global route is within 0.24 ns (3% of
 the ``core_clk`` period) on setup and has no hold miss of more than 10 ps

@@ -42,6 +42,11 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 # after the incremental route and the antenna repair four scan paths into
 # the gated wavelet trees read -0.042 ns, so detailed routing was not
 # started. The repair is therefore run once more on the final global route.
+# The estimate follows the same placement check and supply connection as
+# the one below, because taken straight after the antenna repair it
+# stopped with EST-0104 (inconsistent parasitics state).
+check_placement -verbose
+global_connect
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
