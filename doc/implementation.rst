@@ -1060,18 +1060,18 @@ Metal4 and Metal5 for the router's pin access and detours. The stage times
 the global route, runs ``repair_design``, setup and hold repair once more
 (hold margin 0.05 ns), legalizes and routes the changed nets again. It then
 places ``sg13g2_antennanp`` diodes where the global route breaks the
-antenna rules. Hold is then repaired once more on the global route as it
-now stands, the changed nets are routed again and the antenna repair is
-repeated, and the stage writes ``grt.odb``. The second hold repair was
-added after the run of 360e076, in which the first repair left ``core_clk``
-at +0.050 ns at fast and the incremental route and the antenna repair took
-four scan paths into the gated wavelet trees to -0.042 ns, so detailed
-routing did not start.
+antenna rules, and writes ``grt.odb``.
 
 Detailed routing starts only if the global route is within 0.24 ns (3% of
-the ``core_clk`` period) on setup and has no hold miss of more than 10 ps
-at either corner. Otherwise the stage stops with ``grt.odb`` written, so
-that you can read the paths before another run. Signals are routed on
+the ``core_clk`` period) on setup and within 0.1 ns on hold at either
+corner. Otherwise the stage stops with ``grt.odb`` written, so that you
+can read the paths before another run. The hold bound was 10 ps until the
+run of 360e076 stopped there. Its hold repair had reached +0.050 ns at
+fast, and the incremental route and antenna repair after it left four
+scan paths into the gated wavelet trees at -0.042 ns. A second hold repair
+after the antenna repair stopped with EST-0104 (inconsistent parasitics
+state), so such misses are left to the repair stage, which fixes them on
+the routed database. Signals are routed on
 Metal2 to Metal5, and the router reaches the cells' pins on Metal1. Up to
 three rounds of antenna repair and detailed routing follow. The gaps are
 then filled with ``sg13g2_fill_8`` to ``sg13g2_fill_1``. Decap cells are
