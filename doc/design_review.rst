@@ -211,8 +211,12 @@ run.
        +0.81 ns. In the sign-off run of both levels the read paths keep
        +0.737 to +0.953 ns at slow, and every macro clock pin leads its
        flops at every corner (by 0.043 ns at least, at fast). Leading by
-       up to 0.22 ns at slow, the pins also set the early end of the
-       ``core_clk`` skew miss listed in the implementation guide.
+       up to 0.22 ns at slow, the pins also set the early end of that
+       run's 0.701 ns ``core_clk`` skew. In the skew closure run the
+       ports' leads are trimmed, every macro clock pin leads its flops at
+       every corner (by 0.024 ns at least, at fast), the final database's
+       read paths keep +0.494 ns (``u_of0``) to +0.911 ns at slow, and
+       the skew passes at 0.599 ns.
    * - DR-13
      - medium
      - Sizing the outline from the synthesized area counts flops before

@@ -1272,18 +1272,16 @@ fixed. The tree stage now moves such sinks (Building the trees).
 Open items
 ~~~~~~~~~~
 
-- ``core_clk`` skew at the slow corner is 0.701 ns on the final database
-  of the sign-off run of both levels, against 0.6 ns, and the tree stage
-  read 0.680 ns (runs, Sign-off run of both levels). The closure run's
-  final database read 0.398 ns, so the tree stage did not hold the limit
-  from one placement to the next. The SRAM ports overshot their lead, and
-  a level-7 buffer stood 850 um from its leaf buffers. The port trims and
-  the move of far tree buffers (sections Building the trees and SRAM clock
-  ports) came after that run. On its placement they read 0.601 ns at slow
-  on the tree stage, with every fast-corner item passing, but they have not
-  been routed yet. The earliest sink is then ``u_pb0`` A_CLK, 0.174 ns
-  ahead of its flops, whose fast lead allows no ``sg13g2_buf_1``; a finer
-  trim step is the next thing to try.
+- ``core_clk`` skew at the slow corner passes with 1 ps to spare on the
+  final database of the skew closure run (0.599 ns against 0.6 ns; runs,
+  Skew closure run), after 0.514 ns on its tree stage. The sign-off run of
+  both levels had read 0.701 ns. Routing moved the SRAM ports earlier
+  against their flops and the latest registers earlier too. ``u_pb2``
+  A_CLK led its flops by 0.251 ns at slow on the tree stage and by 0.220
+  ns on the final database, and it is the earliest sink, since its fast
+  lead (0.043 ns) left room for one trim buffer only. The tree stage keeps
+  no margin for the move from placement to routed parasitics, so another
+  placement can miss the limit.
 - The density of metal and active fill is not checked by the sign-off run.
   The kit's density deck, run once on the first route's GDS, found every
   metal layer under its minimum (Metal1 25.7% to Metal5 12.2% against 35%)

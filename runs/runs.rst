@@ -62,4 +62,15 @@ threads, ECO beside              levels     the revision
 its sign-off; own
 clock tree check
 FAIL at slow)
+build of 360e076       360e076   global     -0.002          -0.002       -0.042   0         --     not recorded      Skew closure run
+(clean checkout;                 route      (global route)               at fast
+stopped at the
+route gate)
+skew closure run       1fd7407,  GDS,       setup +0.223    0            +0.060   0         0      1,106,399 cell    Skew closure run
+(a5566c4; flow from    a5566c4   sign-off   (sign-off                    at fast                   (sign-off)
+the tree stage,                  of both    view)
+earlier stages kept              levels
+by hash; own clock
+tree check passes
+at 0.599 ns)
 =====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================
