@@ -200,7 +200,7 @@ check-clock-tree: $(CLOCK_STAGE)
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/xsenc
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-block layout-picture
+.PHONY: signoff signoff-block release layout-picture
 
 # Picture of the final GDS for the run records (runs/final_layout.png)
 layout-picture: gds
@@ -229,6 +229,11 @@ signoff:
 	  if grep -q FAIL $$file 2>/dev/null; then failed=1; fi; \
 	done; \
 	exit $$failed
+
+# Release: make signoff with the release bars, each level in a folder of its own
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release \
+	  SIGNOFF_RUN=$(SIGNOFF_OUT)/release_xsenc ECO_SIGNOFF_RUN=$(SIGNOFF_OUT)/release_xsenc_eco
 
 signoff-block:
 	@mkdir -p $(BUILD)/logs; \
