@@ -73,4 +73,9 @@ earlier stages kept              levels
 by hash; own clock
 tree check passes
 at 0.599 ns)
+release 1.0 (make      1f82863   sign-off   setup +0.223    0            +0.060   0         0      1,106,399 cell    Release 1.0 run
+release at 1f82863;              of both    (sign-off                    at fast                   (sign-off)
+every stage kept                 levels,    view)
+by hash from the                 release
+skew closure run)                bars
 =====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================

@@ -139,8 +139,9 @@ FIFO proof with binary pointers            fails, as it must              not ru
 =========================================  =============================  =============================
 
 ``make signoff`` ended with exit code 0 after 207 min 47 s, of which the
-flow from the route stage to the block's views took 4,808 s and the
-block's DRC deck 6,207 s. The earlier stages had taken 18 minutes to
+flow from the route stage to the block's views took 4,808 s. The block's
+DRC check ended 6,207 s after its sign-off run started, and by the dates
+of its deck files the decks ran for 86 minutes. The earlier stages had taken 18 minutes to
 placement in the clean build of 360e076 and 2,071 s for the tree stage in
 the launch of 1fd7407, so a build from an empty folder takes about 133
 minutes before sign-off.
