@@ -290,23 +290,43 @@ edge in the ECO revision, which does not touch the tree.
 Macro clock pins
 ~~~~~~~~~~~~~~~~
 
-No SRAM port may be clocked later than the flops that capture its read
-data, at any corner. This covers all 12 macros and both ports of the
-two-port macros. Each macro clock pin gets a buffer of its own, driven from
-the node one level above the leaf buffers of its capture flops. The macro
-is then clocked ahead of its capture flops by one leaf-buffer delay (about
-0.15 to 0.25 ns at slow, an estimate), which adds to the DOUT path and
-stays inside the 0.6 ns skew. The write-only ports (``A_CLK`` of the
-histograms and FIFO banks) are fed the same way, one level above the
-leaves of their address and data registers, since an early clock there
-only eases the macros' input hold of up to 1.38 ns at slow.
+Each macro clock pin gets a buffer of its own beside the pin, fed from the
+register tree near the flops that capture its read data. The write-only
+ports (``A_CLK`` of the histograms and FIFO banks) are fed the same way,
+near the flops that drive their address and data. A port is clocked
+within a small window around its flops, and its own bound sets how late
+it may be.
 
-After the tree is built, the project's skew script reports, for every
-macro port at every corner, its clock arrival less the earliest arrival of
-its capture flops, which must not be positive. The DOUT paths of all 12
-macros are reported by name. Neither has run on a built tree yet. The
-first placed run reports the DOUT paths with ideal clocks only (section
-Macro placement).
+A port that is clocked later than its capture flops loses the lag from its
+read setup slack at slow, and its input pins need the lag in extra hold.
+Releases up to 1.0 therefore forbade any lag, at any corner, because the
+FIFO's link-side read had about 0.46 ns of slack in the plan. The routed
+database of release 1.0 measured the ports' real margins (runs, Clock skew
+breakdown of release 1.0):
+
+* The worst read, ``u_of0`` B_CLK, keeps +0.441 ns of setup at slow at
+  zero lead, ``u_of1`` B_CLK +0.467 ns, and every other read +0.70 ns or
+  more.
+* The input hold of every port, after the flow's hold repair, is +0.112
+  ns or more at slow and +0.060 ns or more at fast.
+
+From release 1.1 on, a port may trail the earliest of its flops by at most
+0.10 ns at every corner. The bound is derived as follows:
+
+* Read setup. With a lag of 0.10 ns the worst read keeps 0.441 - 0.10 =
+  +0.34 ns at slow, which leaves a margin of 0.24 ns, the setup
+  uncertainty of ``core_clk`` once more, for changes of load and place
+  near the macro.
+* Input hold. A lag of 0.10 ns raises the hold that the port's address,
+  data and mask inputs need by the same amount. The flow repairs hold after
+  the tree with a margin of 0.1 ns, and on the routed database with 0.06
+  ns, so the repair covers the lag, and sign-off times every macro input
+  for hold at every corner.
+
+The tree stage aims each port at a lead between -0.03 and +0.06 ns at slow
+and no more than 0.05 ns of lag at fast, so that 0.05 to 0.07 ns of the
+bound is left for the move to routed wires. The clock tree check holds the
+final database to the bound at every corner.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -979,6 +999,28 @@ its loads before the tree is legalized, so that one wire from its parent
 replaces the long ones. Trunk buffers, which drive one or two loads at a
 set spacing, keep their places.
 
+Before those moves, long tree nets are split. In the routed database of
+release 1.0 the latest ``core_clk`` registers hung below a level-7 buffer
+whose seven leaf buffers spread along the south precinct buffer channel.
+The router took that net over 1,203 um, where its pins spanned 724 um, and
+its slow edge made the leaf buffers slow as well. A tree net with three or
+more loads whose pins span more than 600 um (twice the trunk's buffer
+spacing) is therefore cut in two along its longer side. A copy of its
+driver, fed from the same parent net, takes the far half, and each of the
+two stands at the centre of its half. A parent that already drives 8 cells
+keeps its net whole.
+
+After the tree is legalized, subtrees that arrive early are slowed. Some
+gated trees are shallower than the register tree, and a far-sink copy
+that drives one register skips the leaf level, so their registers
+arrived up to 0.24 ns ahead of the mean on the tree stage. Where the
+latest register below a tree buffer arrives more than 0.12 ns ahead of its
+clock's mean at slow, the highest such buffer is resized. It takes the
+size from ``sg13g2_buf_16`` down to ``sg13g2_buf_1`` that brings that
+register nearest to 0.05 ns ahead of the mean without passing it, as long
+as the slew at the buffer's loads stays under 0.10 ns at slow. A second
+round treats the subtrees that the first left early.
+
 SRAM clock ports
 ~~~~~~~~~~~~~~~~
 
@@ -991,22 +1033,26 @@ script. Each port (both ports of a histogram, which share one clock) gets
 an ``sg13g2_buf_8`` of its own beside its clock pin. The script finds the
 port's flops, takes the tree node above the leaf of the earliest of them,
 and moves the buffer's input up the tree one node at a time until the port
-leads that flop by at least 0.05 ns at the slow corner and by 0.02 ns on
-the early arrivals, which are the fast corner's. A node that already
-drives 8 cells is passed over. The fast lead is needed because a port's
-clock runs through a long wire, whose delay shrinks less than the cells'
-towards fast: on the tree stage of 4f1e3dc ``u_of0`` A_CLK led by 0.074 ns
-at slow and trailed by 0.017 ns at fast.
+arrives no more than 0.03 ns after that flop at the slow corner and no more
+than 0.05 ns after it on the early arrivals, which are the fast corner's.
+A node that already drives 8 cells is passed over. Both figures keep the
+port inside the bound of section Macro clock pins with room for routing.
 
-One node up is often 0.1 to 0.2 ns more lead than the port needs, and the
-earliest port sets the early end of the ``core_clk`` skew. Where a port
-leads by more than 0.10 ns at slow, ``sg13g2_buf_1`` cells go in ahead of
-its buffer, one at a time and at most four, while the port keeps both
-leads. Each costs about 0.14 ns at slow and 0.06 ns at fast, so the fast
-lead stops many of them. Where a ``sg13g2_buf_1`` would take too much of
-the fast lead, ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
-``sg13g2_buf_16`` are tried in that order, since the stronger cells are
-quicker at the small load of a port buffer's input.
+Up to release 1.0 the port had to lead its flop by 0.05 ns at slow and
+0.02 ns at fast. A port fed through a long wire loses most of its lead
+towards fast, because the wire's delay shrinks less than the cells', so
+the fast lead took ports three or four nodes up the tree, onto feeds of
+about 1 mm. The tree stage reads such wires too slow (runs, Clock skew
+breakdown of release 1.0), and on the routed database of release 1.0 the
+port of ``u_pb2`` arrived 0.162 ns earlier than on its tree stage and set
+the early end of the skew.
+
+Where a port leads by more than 0.06 ns at slow, trim buffers go in ahead
+of its buffer, one at a time and at most four, while the port stays inside
+both bounds. ``sg13g2_buf_1`` is tried first (about 0.14 ns at slow and
+0.06 ns at fast), then ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+and ``sg13g2_buf_16``, which are quicker at the small load of a port
+buffer's input.
 
 The flops of a read port are those that capture its ``DOUT``. For
 ``A_CLK`` of the FIFO macros, which writes on ``core_clk`` while the read
@@ -1127,10 +1173,12 @@ timed sinks              every register clock pin and macro clock pin has
 insertion                the latest sink of each clock arrives within 3.0 ns
 skew                     the latest and earliest sinks of each clock,
                          macro clock pins included, are within 0.6 ns
-SRAM ports               every clock pin of the 12 macros arrives no later
-                         than the earliest of its flops
+SRAM ports               every clock pin of the 12 macros arrives at most
+                         0.10 ns after the earliest of its flops
 =======================  ===================================================
 
+Each skew line also names the trees' target of 0.54 ns at slow, 10% under
+the limit, as met or missed. The target does not fail the check.
 Clock gates are nodes of the tree and are not counted as sinks. The flops
 of each SRAM port are found from the timed paths through its ``DOUT`` pins,
 or for a write-only port from the paths into its address and data pins, so

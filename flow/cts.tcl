@@ -114,6 +114,63 @@ proc distance {first second} {
   return [expr {(abs($first_x - $second_x) + abs($first_y - $second_y)) / double($::dbu)}]
 }
 
+# Split long tree nets in two
+# In the routed database of release 1.0 the latest core_clk registers hung
+# below a level-7 buffer whose seven leaf buffers spread over 1.2 mm of the
+# south precinct buffer channel. The wire took 0.13 ns at slow and its slow
+# edge added 0.07 ns to each leaf buffer. A tree net with three or more loads
+# whose pins span more than split_length is therefore split along its longer
+# side. A copy of its driver, fed from the same parent net, takes the far
+# half, and each driver stands at the centre of its half. A parent that
+# already drives 8 cells is left alone.
+set split_length 600.0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_tree_buffer $driver]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 3} continue
+  set box [$net getTermBBox]
+  if {([$box dx] + [$box dy]) / double($dbu) <= $split_length} continue
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL" || [llength [$parent getITerms]] > 8} continue
+
+  # Order the loads along the longer side and cut in the middle
+  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set ordered [lsort -integer -index $axis [lmap load $loads {list $load {*}[lrange [$load getAvgXY] 1 2]}]]
+  set half [expr {[llength $ordered] / 2}]
+  set near [lrange $ordered 0 [expr {$half - 1}]]
+  set far [lrange $ordered $half end]
+  set name [$driver getName]_split
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm X] connect $copy_net
+  foreach entry $far {
+    set load [lindex $entry 0]
+    $load disconnect
+    $load connect $copy_net
+  }
+  foreach {inst group} [list $driver $near $copy $far] {
+    set centre_x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "cts: %s split, %.0f um across %d loads, %s takes %d" [$net getName] \
+    [expr {([$box dx] + [$box dy]) / double($dbu)}] [llength $loads] $name [llength $far]]
+  incr split_nets
+}
+puts "cts: $split_nets long tree nets split"
+estimate_parasitics -placement
+
 set levels {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -226,15 +283,18 @@ estimate_parasitics -placement
 # Hang every SRAM port on the register tree
 # Each port gets a buffer of its own near its clock pin. The buffer is fed
 # from the tree node above the leaf of its earliest flop, and moved up one
-# node at a time until the port leads that flop by at least 0.05 ns at the
-# slow corner, and by 0.02 ns on the early arrivals, which are the fast
-# corner's. A node that already drives 8 cells is passed over, since the
-# kit's fanout limit of 8 holds on clock nets. The flops are the capture
-# flops of the read data, or for a write port on another clock, the flops
-# that drive its address and data.
-set macro_lead 0.05
-set macro_fast_lead 0.02
-set macro_lead_max 0.10
+# node at a time until the port arrives no more than 0.03 ns after that
+# flop at the slow corner, and no more than 0.05 ns after it on the early
+# arrivals, which are the fast corner's. A port may trail its flops by up to
+# 0.10 ns on the final database, a bound derived from its read setup slack
+# and input hold in the implementation guide, and the remainder covers the
+# move to routed wires. A node that already drives 8 cells is passed over,
+# since the kit's fanout limit of 8 holds on clock nets. The flops are the
+# capture flops of the read data, or for a write port on another clock, the
+# flops that drive its address and data.
+set macro_lead -0.03
+set macro_fast_lead -0.05
+set macro_lead_max 0.06
 set macro_trims 4
 set macro_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set macro_trims_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -243,6 +303,9 @@ set macro_trims_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g
 proc clock_arrival {iterm {min_max max}} {
   set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
   return [expr {[$path arrival] * 1e9}]
 }
 
@@ -271,6 +334,150 @@ proc input_net {inst} {
   }
   return "NULL"
 }
+
+# Slow the subtrees whose registers all arrive early
+# In the routed database of release 1.0 the earliest core_clk registers,
+# the u_pix_in pin data on a far-sink copy that drives one register and the
+# u_bp_coder settings on a gated tree, arrived 0.15 to 0.20 ns ahead of the
+# mean, and on the tree stage the registers of some gated wavelet trees
+# did too. Where the latest register below a tree buffer arrives more than
+# early_margin ahead of its clock's mean at slow, the highest such buffer
+# takes the size that brings that register nearest to early_target ahead of
+# the mean without passing it, while the slew at the buffer's loads stays
+# under 0.10 ns at slow. A second round treats what the first left early.
+set early_margin 0.12
+set early_target 0.05
+set early_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+
+proc pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc sta_pin_of {iterm} {
+  return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# Latest register below a tree net, and the worst slew at its loads
+proc subtree_latest {net} {
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set time ""
+    if {[is_tree_buffer $inst]} {
+      set time [subtree_latest [[$inst findITerm X] getNet]]
+    } elseif {[string match *lgcp* [$master getName]]} {
+      set output [$inst findITerm GCLK]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set time [subtree_latest [$output getNet]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      set time [pin_arrival [sta_pin_of $iterm]]
+    }
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+proc load_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set slew [expr {max($slew, [get_property [sta_pin_of $iterm] slew_max])}]
+    }
+  }
+  return $slew
+}
+
+set slowed 0
+foreach round {1 2} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # Mean register arrival of each clock
+  set register_times {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    set time [pin_arrival $pin]
+    if {[llength $clocks] != 1 || $time eq ""} continue
+    dict lappend register_times [get_name [lindex $clocks 0]] $time
+  }
+  set clock_means {}
+  dict for {clock times} $register_times {
+    dict set clock_means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+
+  # Highest tree buffers whose whole subtree is early
+  set early {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_tree_buffer $driver]} continue
+    set clocks [get_property [sta_pin_of [$driver findITerm X]] clocks]
+    if {[llength $clocks] != 1 || ![dict exists $clock_means [get_name [lindex $clocks 0]]]} continue
+    set mean [dict get $clock_means [get_name [lindex $clocks 0]]]
+    set latest [subtree_latest $net]
+    if {$latest ne "" && $latest < $mean - $early_margin} {
+      dict set early [$net getName] [list $net $driver $mean $latest]
+    }
+  }
+  set tops {}
+  dict for {name entry} $early {
+    lassign $entry net driver
+    set parent [[$driver findITerm A] getNet]
+    set parent_early 0
+    while {$parent ne "NULL"} {
+      if {[dict exists $early [$parent getName]]} {
+        set parent_early 1
+        break
+      }
+      set above [driver_of $parent]
+      if {$above eq ""} break
+      set input [input_net $above]
+      set parent $input
+    }
+    if {!$parent_early} {
+      lappend tops $entry
+    }
+  }
+
+  # Try each size on each of them
+  foreach entry $tops {
+    lassign $entry net driver mean latest
+    set original [[$driver getMaster] getName]
+    set best $original
+    set best_time $latest
+    set instance [get_cells [string map {\\ {}} [$driver getName]]]
+    foreach cell $early_cells {
+      if {$cell eq $original} continue
+      replace_cell $instance $cell
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set time [subtree_latest $net]
+      if {$time ne "" && [load_slew $net] < 0.10 && $time <= $mean - $early_target && $time > $best_time} {
+        set best $cell
+        set best_time $time
+      }
+    }
+    replace_cell $instance $best
+    puts [format "cts: round %d, %s (%s) registers %.3f ns ahead of the mean, now %s, %.3f ns ahead" $round \
+      [$driver getName] $original [expr {$mean - $latest}] $best [expr {$mean - $best_time}]]
+    if {$best ne $original} {
+      incr slowed
+    }
+  }
+}
+estimate_parasitics -placement
+puts "cts: $slowed early tree buffers resized"
 
 dict for {key pins} $macro_ports {
   lassign $key macro_name clock_net

@@ -13,9 +13,15 @@ proc result {item ok detail} {
   }
 }
 
-# Limits of the specification
+# Limits of the specification, the skew target and the SRAM port bound
+# The trees are built for 0.54 ns of skew at slow, 10% under the limit. The
+# target is reported beside each skew and does not fail the check. A port may
+# trail its flops by at most 0.10 ns, the bound derived in the implementation
+# guide from its read setup slack and input hold.
 set max_insertion 3.0
 set max_skew 0.6
+set skew_target 0.54
+set max_port_lag 0.10
 
 # Load one corner alone
 # Each corner gets a session of its own, so every arrival below is that
@@ -123,15 +129,16 @@ foreach clock {core_clk axil_clk link_clk} {
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $sorted {lindex $entry 0}]] / [llength $sorted]}]
   result "$clock insertion" [expr {$latest <= $max_insertion}] \
     [format "%.3f ns at %s, limit %.2f ns, mean %.3f ns" $latest $latest_pin $max_insertion $mean]
-  result "$clock skew" [expr {$latest - $earliest <= $max_skew}] \
-    [format "%.3f ns over %d sinks, earliest %s, limit %.2f ns" [expr {$latest - $earliest}] \
-      [llength $sorted] $earliest_pin $max_skew]
+  set skew [expr {$latest - $earliest}]
+  result "$clock skew" [expr {$skew <= $max_skew}] \
+    [format "%.3f ns over %d sinks, earliest %s, limit %.2f ns, target %.2f ns %s" $skew \
+      [llength $sorted] $earliest_pin $max_skew $skew_target [expr {$skew <= $skew_target ? "met" : "missed"}]]
 }
 
 # SRAM ports against their flops
-# A read port must be clocked no later than the earliest flop that captures
-# its data. A write-only port (A of the two-port macros) is held to the
-# flops that launch its address and data, where an early clock eases hold.
+# A read port may be clocked at most max_port_lag after the earliest flop
+# that captures its data. A write-only port (A of the two-port macros) is
+# held to the flops that launch its address and data.
 # The flops are found from the timed paths, so repair buffers and the
 # histogram's address logic are passed.
 proc flops_of {pins side} {
@@ -178,9 +185,9 @@ foreach name $macros {
       continue
     }
     set lead [expr {$earliest - $macro_time}]
-    result "$name ${port}_CLK" [expr {$lead >= 0}] \
-      [format "%s port %.3f ns, its %d %s flops from %.3f ns, lead %.3f ns" [clock_of $clock_pin] $macro_time \
-        [llength $flops] $role $earliest $lead]
+    result "$name ${port}_CLK" [expr {$lead >= -$max_port_lag}] \
+      [format "%s port %.3f ns, its %d %s flops from %.3f ns, lead %.3f ns, bound -%.2f ns" [clock_of $clock_pin] \
+        $macro_time [llength $flops] $role $earliest $lead $max_port_lag]
   }
 }
 
