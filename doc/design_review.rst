@@ -201,7 +201,12 @@ run.
        that clocks ``u_of0`` 0.5 ns after its capture flops fails setup.
      - The rule covers all 12 macros and both ports of the two-port
        macros, at every corner. Each macro clock pin is tapped one level
-       above the leaves of its capture flops.
+       above the leaves of its capture flops. From release 1.1 the rule is
+       replaced by a bound derived from the routed figures of release 1.0:
+       a port may trail its flops by at most 0.10 ns at any corner, which
+       leaves the worst read (``u_of0`` B_CLK, +0.441 ns at zero lead)
+       +0.34 ns at slow, and the hold repair after the tree covers the
+       extra input hold (implementation guide, section Macro clock pins).
      - Clean-checkout sign-off run of a30f8e4: the flow's routed report
        lists the DOUT paths of all 12 macros by name, with +0.776 to
        +0.955 ns of setup slack at slow. The clock tree check passes at
@@ -216,7 +221,10 @@ run.
        ports' leads are trimmed, every macro clock pin leads its flops at
        every corner (by 0.024 ns at least, at fast), the final database's
        read paths keep +0.494 ns (``u_of0``) to +0.911 ns at slow, and
-       the skew passes at 0.599 ns.
+       the skew passes at 0.599 ns. In the release 1.1 run, under the
+       derived bound, the ports lie between 0.043 ns behind and 0.074 ns
+       ahead of their flops at slow, the reads keep +0.442 ns (``u_of1``)
+       to +0.782 ns at slow, and the ``core_clk`` skew is 0.480 ns.
    * - DR-13
      - medium
      - Sizing the outline from the synthesized area counts flops before

@@ -962,8 +962,17 @@ builder then serves only registers and clock gates. Every cluster holds at
 most 8 sinks, because the kit's fanout limit of 8 holds on clock nets too.
 The trunk gets a buffer every 300 um. At 100 um the ``core_clk`` tree was 20
 stages deep, with 3.3 ns of insertion at the slow corner. The tree is built
-without non-default rules, which avoids the ODB-0445 crash of
-``repair_timing`` after the tree.
+without non-default rules. They were left out at first because
+``repair_timing`` crashed with ODB-0445 after a tree built with them. With
+the installed OpenROAD (26Q2) a probe on the placement of release 1.0
+built the tree with ``-apply_ndr root_only`` (44 nets) and with
+``-apply_ndr half`` (58 nets), and ``repair_design`` and setup and hold
+repair ran to the end on both, so the crash no longer stands there. The
+probe did not go on to routing. The rules are still not applied, because
+a wider trunk serves the earliest and the latest sinks alike: on the final
+database of release 1.0 the two share the root and the first five
+buffers, and the skew arises below them (runs, Clock skew breakdown of
+release 1.0).
 
 The ``core_clk`` root buffer stands at the pin in the south window. The
 ``axil_clk`` and ``link_clk`` roots stand at their pins on the north and
@@ -1320,16 +1329,17 @@ fixed. The tree stage now moves such sinks (Building the trees).
 Open items
 ~~~~~~~~~~
 
-- ``core_clk`` skew at the slow corner passes with 1 ps to spare on the
-  final database of the skew closure run (0.599 ns against 0.6 ns; runs,
-  Skew closure run), after 0.514 ns on its tree stage. The sign-off run of
-  both levels had read 0.701 ns. Routing moved the SRAM ports earlier
-  against their flops and the latest registers earlier too. ``u_pb2``
-  A_CLK led its flops by 0.251 ns at slow on the tree stage and by 0.220
-  ns on the final database, and it is the earliest sink, since its fast
-  lead (0.043 ns) left room for one trim buffer only. The tree stage keeps
-  no margin for the move from placement to routed parasitics, so another
-  placement can miss the limit.
+- ``core_clk`` skew at the slow corner reads 0.480 ns on the final
+  database of release 1.1, 0.060 ns under the 0.54 ns target (runs,
+  Release 1.1 run). The largest remaining term is the detour of two
+  cluster nets at the east end, one over the FIFO island's packet-end
+  queue and one along the south precinct buffer channel. The router takes
+  each over about 1,100 um where their pins span about 550 um, and they
+  feed the latest registers. The tree stage cannot see a detour, so a
+  later change that crowds those channels can take part of the margin.
+- The SRAM port bound of section Macro clock pins costs hold buffering at
+  the macros' inputs: the final database of release 1.1 holds 1,589 hold
+  buffers against 1,326 in release 1.0, 0.2% more design area.
 - The density of metal and active fill is not checked by the sign-off run.
   The kit's density deck, run once on the first route's GDS, found every
   metal layer under its minimum (Metal1 25.7% to Metal5 12.2% against 35%)

@@ -78,4 +78,26 @@ release at 1f82863;              of both    (sign-off                    at fast
 every stage kept                 levels,    view)
 by hash from the                 release
 skew closure run)                bars
+skew breakdown (the    1f82863   read only  --              --           --       --        --     --                Clock skew breakdown of
+release 1.0 tree                                                                                                     release 1.0
+stage and final
+database, three
+corners)
+tree trials (new       5d0715a   tree       core +0.093     0            +0.078   --        --     not recorded      Release 1.1 run, Trials on
+tree stage; two                  stage      (placement                   at fast                                     the way
+builds stopped on                           parasitics)
+errors, the third
+reads 0.434 ns of
+core_clk skew)
+trial build of         5d0715a   sign-off   setup +0.299    0            +0.061   0         0      not recorded      Release 1.1 run
+5d0715a (beside the              of the     (flow view                   at fast
+release; revision                block,     +0.299)
+sign-off killed                  stopped
+out of memory,
+build stopped)
+release 1.1 (make      5d0715a   sign-off   setup +0.299    0            +0.061   0         0      1,111,436 cell    Release 1.1 run
+release from an                  of both    (sign-off                    at fast                   (sign-off)
+empty build folder;              levels,    view)
+core_clk skew 0.480              release
+ns at slow)                      bars
 =====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================
