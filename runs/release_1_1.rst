@@ -155,7 +155,11 @@ refuses ``--record`` in a release run, so ``runs/signoff.csv`` was renewed
 afterwards by a recording run of its own on the release's build folder at
 each level (``signoff run --only
 bench,size,placement,routing,power,slack,constrained,exceptions,goals
---record``), which are the checks whose figures the file holds.
+--record``), which are the checks whose figures the file holds. Both wrote
+their 15 figures. The revision's run ended ``SIGNOFF FAIL`` on its goal on
+changed cells, because that goal reads a figure of the ``frozen`` check,
+which the run left out. The file keeps 0 changed cells for the revision,
+as the release run measured.
 
 The two builds shared 15 cores with 16 threads until the second build was
 stopped, so the flow times below are longer than on an idle machine:
@@ -220,6 +224,18 @@ wire length and its own goals (0 changed cells, frozen comparison 8 of
 8). The IR drop rose by 0.016 points with the clock buffers that the
 splits added, and stays a thirtieth of the 3% limit.
 
+The clock tree check on a bad input
+-----------------------------------
+
+The check's SRAM port item now allows a lag of 0.10 ns. To see it fail,
+a ``sg13g2_dlygate4sd3_1`` was placed ahead of the port buffer of
+``u_pb1`` in a copy of the tree stage's database, and the check was run
+on that copy at slow. It exited with status 1::
+
+    check: core_clk skew: FAIL, 0.845 ns over 8540 sinks, earliest u_precinct_buffer.u_pb0.u_macro/A_CLK, limit 0.60 ns, target 0.54 ns missed
+    check: u_precinct_buffer.u_pb1.u_macro A_CLK: FAIL, core_clk port 2.666 ns, its 64 read flops from 2.006 ns, lead -0.660 ns, bound -0.10 ns
+    check: 2 items failed at the slow corner
+
 Trials on the way
 -----------------
 
@@ -264,7 +280,11 @@ What was not checked
 --------------------
 
 A release of over 10,000 cells leaves the kit's extra DRC rules out.
-EXTRA_DRC Metal and active fill density is not checked, and fill is left
+They passed on the GDS of 1.0 in the skew closure run. On the GDS of 1.1
+they were not run to the end: the second build's run of them stopped with
+that build, and a run of the ``drc`` check alone on the release's GDS
+(``signoff run --only drc``) had not finished when this record was
+written. Metal and active fill density is not checked, and fill is left
 to the chip (integration notes, section Fill). The FIFO pointer proof at
 full size is bounded at 30 steps. The clock trees were judged on the tree
 stage and the final database; the global route was judged only by the
