@@ -1188,6 +1188,14 @@ SRAM ports               every clock pin of the 12 macros arrives at most
 
 Each skew line also names the trees' target of 0.54 ns at slow, 10% under
 the limit, as met or missed. The target does not fail the check.
+
+``scripts/clock_breakdown.tcl`` takes the same settings (``CLOCK_STAGE``,
+``CLOCK_CORNER``) and reports, without passing or failing anything, the
+spread of the flops alone, each SRAM port against its flops with its read
+setup and input hold slack, the tree path of the earliest and the latest
+sink stage by stage with wire lengths and routed layers, and the arrival
+by region, into ``reports/clock_breakdown_<stage>_<corner>.txt``. It also
+lists every clock net and every sink, for comparing two databases.
 Clock gates are nodes of the tree and are not counted as sinks. The flops
 of each SRAM port are found from the timed paths through its ``DOUT`` pins,
 or for a write-only port from the paths into its address and data pins, so

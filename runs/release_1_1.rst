@@ -11,9 +11,10 @@ from a clean clone with an empty build folder, is the run of record.
 The fixes
 ---------
 
-The breakdown found three things. Five SRAM ports hung on feeds of about
-1 mm, which the tree stage reads too slow, so on the routed database they
-arrived up to 0.109 ns before every flop. The latest registers hung below
+The breakdown found three things. Five SRAM ports arrived up to 0.109 ns
+before every flop on the routed database, and port feeds of about 1 mm,
+which the tree stage reads too slow, made five of the nine longest clock
+nets. The latest registers hung below
 a cluster net that the router detoured. The earliest registers hung one
 buffer short. The tree stage now does the following (implementation
 guide, sections Building the trees and SRAM clock ports):
@@ -24,8 +25,9 @@ guide, sections Building the trees and SRAM clock ports):
   latest registers of 1.0.
 * A subtree whose registers all arrive more than 0.12 ns ahead of the
   clock's mean at slow is slowed by resizing its highest buffer. Four
-  buffers were resized, among them the first buffer of the gated trees,
-  from ``sg13g2_buf_16`` to ``sg13g2_buf_4``.
+  buffers were resized from ``sg13g2_buf_16`` to ``sg13g2_buf_4``: a
+  level-1 buffer of the tree that feeds the clock gates, a far-sink copy
+  and two cluster buffers of a gated wavelet tree.
 * The early-clock rule for the SRAM ports is replaced by a bound derived
   from the 1.0 figures: a port may trail its flops by at most 0.10 ns at
   any corner (implementation guide, section Macro clock pins). The tree
