@@ -294,7 +294,7 @@ Each macro clock pin gets a buffer of its own beside the pin, fed from the
 register tree near the flops that capture its read data. The write-only
 ports (``A_CLK`` of the histograms and FIFO banks) are fed the same way,
 near the flops that drive their address and data. A port is clocked
-within a small window around its flops, and its own bound sets how late
+within a small window around its flops, and the bound below sets how late
 it may be.
 
 A port that is clocked later than its capture flops loses the lag from its
@@ -311,12 +311,13 @@ breakdown of release 1.0):
   ns or more at slow and +0.060 ns or more at fast.
 
 From release 1.1 on, a port may trail the earliest of its flops by at most
-0.10 ns at every corner. The bound is derived as follows:
+0.10 ns at every corner. The bound is worked out for each port and set for
+all of them by the tightest, the FIFO's link-side reads:
 
 * Read setup. With a lag of 0.10 ns the worst read keeps 0.441 - 0.10 =
-  +0.34 ns at slow, which leaves a margin of 0.24 ns, the setup
-  uncertainty of ``core_clk`` once more, for changes of load and place
-  near the macro.
+  +0.34 ns at slow. The margin kept for changes of load and place near the
+  macro is 0.24 ns, the read's setup uncertainty (3% of the ``link_clk``
+  period) once more, and the bound leaves 0.10 ns beyond it.
 * Input hold. A lag of 0.10 ns raises the hold that the port's address,
   data and mask inputs need by the same amount. The flow repairs hold after
   the tree with a margin of 0.1 ns, and on the routed database with 0.06
