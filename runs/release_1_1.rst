@@ -41,7 +41,9 @@ guide, sections Building the trees and SRAM clock ports):
 No post-route buffer, trim or move touches a clock net. Non-default rules
 were not used: a probe showed that the ODB-0445 crash no longer stands,
 but the trunk is common to the earliest and the latest sink, and the skew
-arises below it.
+arises below it. The clock nets keep the routing layers Metal2 to Metal5,
+and no trial with other layers or with a clock wire model fitted to the
+routed layers was run.
 
 Tree stage and final database
 -----------------------------
