@@ -284,11 +284,15 @@ What was not checked
 --------------------
 
 A release of over 10,000 cells leaves the kit's extra DRC rules out.
-They passed on the GDS of 1.0 in the skew closure run. On the GDS of 1.1
-they were not run to the end: the second build's run of them stopped with
-that build, and a run of the ``drc`` check alone on the release's GDS
-(``signoff run --only drc``) had not finished when this record was
-written. Metal and active fill density is not checked, and fill is left
+They passed on the GDS of 1.0 in the skew closure run. On the block's GDS
+of 1.1 they were run after the release by the ``drc`` check alone
+(``signoff run signoff/xsenc.toml --only drc`` on the release's build
+folder), which passed with every deck, the extra ones included, in 4,699
+s::
+
+    PASS  drc          3 of 3 items passed, 4699 s
+
+The revision's GDS was not run with them. Metal and active fill density is not checked, and fill is left
 to the chip (integration notes, section Fill). The FIFO pointer proof at
 full size is bounded at 30 steps. The clock trees were judged on the tree
 stage and the final database; the global route was judged only by the
