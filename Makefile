@@ -190,6 +190,7 @@ check-clock-tree: $(CLOCK_STAGE)
 -include scripts/gate.mk
 -include scripts/formal.mk
 -include eco/eco.mk
+-include eco/frame_done/frame_done.mk
 
 # Sign-off
 # The whole flow is brought up to date, with the hand-off views, and the

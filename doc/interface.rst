@@ -6,6 +6,20 @@ written to be verified from: every outcome that a test can observe is
 given here or in the specification, and where the order of two events is
 free, that is said.
 
+The block ships at four levels with one set of ports. Two of them add the
+end-of-frame interrupt of release 1.2, and software tells them apart by
+``ID``.
+
+==========================  ===============================  =================  ==============
+level                       built from                       STATUS bit 8       ID
+==========================  ===============================  =================  ==============
+``xsenc``, ``xsenc_eco``    the RTL of release 1.1           reserved, reads 0  ``0x58530100``
+``xsenc_frame_done``,       the same RTL with the frame-     ``FRAME_DONE``     ``0x58530101``
+``xsenc_eco_frame_done``    done change
+==========================  ===============================  =================  ==============
+
+Everything else in this description holds for all four levels.
+
 
 Ports
 -----
@@ -77,7 +91,7 @@ Registers
 ===========  ======  ====  ============================================  ===========
 address      name    type  fields                                        reset
 ===========  ======  ====  ============================================  ===========
-``0x000``    ID      RO    31:0 identifier ``0x58530100``                ``0x58530100``
+``0x000``    ID      RO    31:0 identifier, by level (see above)         see above
 ``0x004``    CTRL    RW    0 ENABLE                                      0
 ``0x008``    STATUS  W1C   sticky events, see below                      0
 ``0x00C``    IRQEN   RW    interrupt enables, same bits as STATUS        0
@@ -128,17 +142,53 @@ bit    name               set when
 5      SHORT_FRAME        a frame ended early and was completed with filler
 6      FRAME_SKIPPED      a frame start was not accepted
 7      NO_FIT             a precinct was coded at full truncation
-8      --                 reserved, reads 0
+8      FRAME_DONE         the coder has finished with an accepted frame
+                          (frame-done levels; reserved and 0 in the others)
 9      CLAMPED            a register write was clamped
 10     BUDGET_RAISED      a frame's budget was raised to BMIN(WIDTH)
 11     CLEAR_DONE         the histogram clear after core reset has finished
 =====  =================  ======================================================
 
-No event sets bit 8. IRQEN bit 8 can still be written and read back, but
-it enables nothing. Writing 1 to a STATUS bit clears it. When an event sets
+In ``xsenc`` and ``xsenc_eco`` no event sets bit 8, and IRQEN bit 8 can
+be written and read back but enables nothing. Writing 1 to a STATUS bit
+clears it. When an event sets
 a bit in the same cycle as a write clears it, the bit stays set. ``irq`` is
 high while ``STATUS & IRQEN`` is not zero. Events that happen in ``core_clk`` reach
 STATUS within four ``axil_clk`` cycles, and no event is lost.
+
+Frame done
+~~~~~~~~~~
+
+In the frame-done levels ``STATUS.FRAME_DONE`` is set once for each
+accepted frame, when the coder finishes the frame's last precinct. That is
+the cycle in which the coder leaves that precinct, whether it coded it,
+dropped it or coded it as filler. The coder has then handed the precinct's
+last word, with ``EOC``, to the packer, and up to the whole FIFO of the
+frame's words can still be waiting for the stream. The event reaches STATUS
+within four ``axil_clk`` cycles, as the other events do, and raises ``irq``
+while ``IRQEN`` bit 8 is set. Set wins over a clearing write in the same
+cycle. The outcome for each kind of frame is below.
+
+=============================  ===================================================
+frame                          FRAME_DONE
+=============================  ===================================================
+normal                         set after precinct ``HEIGHT`` / 2 - 1
+short (``SHORT_FRAME``)        set after the last filler precinct
+long (``LONG_FRAME``)          set after precinct ``HEIGHT`` / 2 - 1; the dropped
+                               lines add nothing
+rest dropped on overrun        set, with ``OVERRUN``, when the coder reaches the
+                               frame's last precinct; so is a frame whose rest is
+                               dropped by ``link_rst_n``
+start skipped                  never set, because no frame was accepted
+``core_rst_n`` in the frame    the frame is abandoned and never sets it
+``axil_rst_n`` in the frame    STATUS clears, the core finishes the frame, and the
+                               bit is set unless the event reaches STATUS while
+                               the reset is still asserted
+=============================  ===================================================
+
+``FRAMES`` counts the same frames, so after the stream has gone idle each
+increment of ``FRAMES`` has been followed by one event, except for a frame
+that a core reset abandoned.
 
 STATE bits
 ~~~~~~~~~~
@@ -236,8 +286,10 @@ each clock, and ``STATE.LINK_RESET`` falls. A rising edge of
 ~~~~~~~~~~~~~~~~~~~~
 
 ``link_tx`` and the link side of the FIFO are cleared. The core drops the
-rest of the frame it is coding, but sets no status bit for it, and its
-output resumes with the picture header of the next accepted frame.
+rest of the frame it is coding, but sets no error bit for it, and its
+output resumes with the picture header of the next accepted frame. In the
+frame-done levels ``STATUS.FRAME_DONE`` is still set when the coder reaches
+the dropped frame's last precinct.
 
 ==================  ==========================================================
 port                behaviour
