@@ -125,9 +125,10 @@ early: place
 	signoff run signoff/xsenc.toml --early $(BUILD)/place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: model, bench with coverage and mutants, flow
-# through global placement with its checks, and the early sign-off runs of
-# the block and of the ECO revision on the placed design
-ci: model-test function-checks ci-flow early eco-early
+# through global placement with its checks, the early sign-off runs of the
+# block and of the ECO revision on the placed design, and the same function
+# and early checks of the frame-done levels
+ci: model-test function-checks ci-flow early eco-early frame-done-ci
 
 # Clock trees, routing and the final database
 CLOCK_STAGE ?= cts
@@ -201,7 +202,7 @@ check-clock-tree: $(CLOCK_STAGE)
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/xsenc
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-block release layout-picture
+.PHONY: signoff signoff-block release release-1.1 layout-picture
 
 # Picture of the final GDS for the run records (runs/final_layout.png)
 layout-picture: gds
@@ -231,8 +232,15 @@ signoff:
 	done; \
 	exit $$failed
 
-# Release: make signoff with the release bars, each level in a folder of its own
+# Release 1.2: the block rebuilt as the start and checked against release
+# 1.1, then both frame-done levels built and signed off with the release
+# bars, each in a folder of its own
 release:
+	@$(MAKE) --no-print-directory frame-done-signoff SIGNOFF_FLAGS=--release \
+	  FD_SIGNOFF_RUN=$(SIGNOFF_OUT)/release_xsenc_frame_done FD_ECO_SIGNOFF_RUN=$(SIGNOFF_OUT)/release_xsenc_eco_frame_done
+
+# Release 1.1: make signoff of the block and its revision with the release bars
+release-1.1:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release \
 	  SIGNOFF_RUN=$(SIGNOFF_OUT)/release_xsenc ECO_SIGNOFF_RUN=$(SIGNOFF_OUT)/release_xsenc_eco
 

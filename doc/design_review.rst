@@ -414,3 +414,85 @@ and header lengths, the legal budget range, the pin counts against the
 windows, the clock insertion budget and the precinct schedule at the
 minimum period for widths 64 and 2,048 were also worked through and gave
 no further fault.
+
+Review of the frame-done change
+-------------------------------
+
+The frame-done change of release 1.2 was reviewed in the same way, from
+the requirements and the plan's section on the change alone, before the
+change was written. Rows FD-1 to FD-5 are its findings. The runs named are
+those of the release record (runs, Release 1.2 run) and of the frame-done
+bench (runs, Frame-done bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - FD-1
+     - high
+     - The new ``core_clk`` event flops sit in the register file beside
+       the 242 frame-settings copies, which are clocked through
+       ``u_settings_gate``. Hung on one of that gate's leaf nets, an event
+       flop clocks only in the cycle of ``frame_accept``, and the one-cycle
+       FRAME_DONE event is lost in almost every frame. The frozen
+       comparison and the scan shift simulation both pass such a layout.
+     - Each new flop takes a leaf of the clock and gating that the patched
+       RTL's synthesis gives it. The three event flops go on leaves of the
+       ungated ``core_clk_regs`` tree and the STATUS flop on an
+       ``axil_clk`` leaf. The frozen comparison's exception names each new
+       sink with its leaf net.
+     - ``equiv`` and ``rtl`` of ``xsenc_frame_done`` prove each flop's
+       clock, and every bench run checks FRAME_DONE on each frame.
+   * - FD-2
+     - medium
+     - Under the AXI4-Lite window the chained flop nearest the new
+       ``axil_clk`` STATUS flop can be on a ``core_clk`` chain. The
+       floorplan and scan check read only the start's placement, and the
+       scan shift simulation compares the flop count with a chain report
+       that the ECO does not rewrite.
+     - Each new flop goes into a chain of its own domain, after a flop on
+       its own leaf, never after a synchronizer's first stage. The ECO
+       rewrites the chain report, and both checks run on the ECO's final
+       database with the block's pin rules.
+     - Floorplan and scan check and scan shift simulation of
+       ``xsenc_frame_done``.
+   * - FD-3
+     - medium
+     - Writing the change into ``rtl/`` leaves no source for the start
+       database. If the change did not fit, ``rtl/`` and the bench would
+       describe FRAME_DONE while release 1.1 stayed the release, and 1.1's
+       ``rtl`` check would fail.
+     - ``rtl/``, the bench and the block's configuration stay at release
+       1.1. The change is a patch applied to a copy of the sources, and
+       the new levels have configurations of their own, each naming the
+       patched RTL's synthesis as its synthesized netlist.
+     - The release's start check and its sign-off of both new levels. CI
+       keeps running the block's and the revision's checks on ``rtl/``.
+   * - FD-4
+     - low
+     - The project's clock tree check passes up to 0.6 ns and only prints
+       the 0.54 ns target, so a release at 0.55 ns would pass with the
+       target missed.
+     - The release runs a skew target step that fails unless every domain
+       of both new levels is at most 0.54 ns at slow.
+     - Skew target step of the release.
+   * - FD-5
+     - low
+     - The sign-off command refuses ``--record`` in a release run, and a
+       recording run without ``frozen`` fails a goal on changed cells, as
+       the revision's did in 1.1.
+     - ``runs/signoff.csv`` is renewed by recording runs on the release's
+       build folder with ``frozen`` in ``--only``.
+     - The recording runs named in the release record.
+
+The same review found sound: the coder reaches its frame end once for
+each accepted frame (normal, filler and dropped on overrun), bit 8 follows
+the other events' stretch and set-wins rule, ``IRQEN`` bit 8 exists, the
+new ``ID`` leaves the constant-output list valid, the ports, pins, pin
+order and outline hold, and about 40 logic cells and their hold cells fit
+in 300 changed cells.

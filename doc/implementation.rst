@@ -1410,3 +1410,77 @@ sign-off runs alongside the block's DRC and LVS decks, which take most of
 the time. Each side writes its own summary, and ``make signoff`` fails
 when either names a failure or is missing.
 
+
+Frame-done change
+-----------------
+
+Release 1.2 adds ``STATUS.FRAME_DONE`` (interface description, section
+Frame done) as a scripted ECO on the block's routed database, so that the
+timing, hold and skew closure of release 1.1 carry over. ``rtl/``, the
+bench and the block's scripts stay at release 1.1, and ``make`` rebuilds
+the block's final database from them as the start. The change itself is
+in ``eco/frame_done/``:
+
+=================================  ============================================================
+file                               work
+=================================  ============================================================
+``rtl.patch``, ``bench.patch``     the RTL change and the bench and model change, which
+                                   ``make frame-done-sources`` applies to a copy of the sources
+                                   in ``build/frame_done/src``, with a design description of
+                                   its own written by ``design.py``
+``delta.sv``,                      the logic that the change adds to the block's netlist, as a
+``delta_synth.tcl``                small module whose inputs are nets of the start, mapped to
+                                   kit cells by Yosys
+``eco.tcl``                        the ECO stage on the start's final database, below
+``final.tcl``                      final database, DEF, netlist and SPEF, and the paths
+                                   through the new logic
+``start.sha256``                   hash of the final database of the release 1.1 build
+=================================  ============================================================
+
+The patched RTL adds four flops (``event_first[8]``, ``event_second[8]``
+and ``event_third[8]`` on ``core_clk``, ``status[8]`` on ``axil_clk``) and
+changes the next state of three (``irq`` and bits 0 and 8 of
+``s_axil_rdata``). Its own synthesis, which the new level's ``equiv``
+check compares with, differs from the block's by those flops and a handful
+of gates, but it is not used to edit the layout, because its gate names do
+not match the start's. ``delta.sv`` gives the same difference as logic on
+named nets of the start: the new flops' next states, and for each changed
+flop an OR term on its old next state, which is exact because both read
+bits are 0 in release 1.1 wherever the term is 1. The ``equiv`` and
+``rtl`` checks prove the edited netlist against the patched RTL's
+synthesis and against the patched RTL.
+
+``eco.tcl`` works in this order:
+
+#. It adds the four flops under the names that the patched RTL's synthesis
+   gives them, as the block's scan flop, with a tie cell on the reset of
+   each flop that has none, and the cells of ``delta.sv``. It binds their
+   inputs to the start's nets by register name, and cuts the three
+   changed next states from their flops.
+#. It hangs each flop on a leaf net of its own clock and gating with fewer
+   than 8 sinks: ``core_clk_regs`` leaves for the event flops, which the
+   RTL does not gate, and an ``axil_clk`` leaf for the STATUS flop. The
+   leaf whose sinks lie nearest the flop's logic is taken, and the flop is
+   placed among those sinks. No clock buffer or gate is added or touched.
+#. It stitches each flop into the nearest chain of its own domain, after a
+   flop on the same leaf, never after a synchronizer's first stage, and
+   rewrites the chain report.
+#. It places each new cell in the filler run nearest the mean place of the
+   cells that share its nets (on a net of the start, only the driver
+   counts, so that a tap on a busy net stays by its driver), removing only
+   the fillers under it. No cell of the start moves.
+#. It times the new paths on the start's extracted parasitics and adds
+   delay cells in front of each new endpoint short of the 0.06 ns hold
+   margin at either corner. No repair runs on the rest of the design.
+#. It routes the changed nets incrementally, with antenna repair, and
+   fills the gaps again.
+
+The pin revision of the frame-done block, ``xsenc_eco_frame_done``, is
+built by the revision's own stages (``eco/pins.tcl`` onwards) from the
+frame-done block's final database, with ``make frame-done-eco``.
+
+``make frame-done-signoff`` rebuilds the start, checks that its final
+database equals release 1.1's byte for byte and runs its clock tree check,
+builds both new levels and their views, runs their clock tree checks
+beside the start's and the skew target step, then signs both levels off
+side by side. ``make release`` does the same with the release bars.

@@ -10,6 +10,11 @@ revision, which differ at the boundary only in where the stream pins stand
 and in two port budgets. You pick the one that matches the chip's
 floorplan.
 
+Release 1.2 adds an end-of-frame interrupt in two more levels,
+``xsenc_frame_done`` and ``xsenc_eco_frame_done``, which are the base and
+the ECO revision with that change (section Release 1.2). Everything in
+these notes holds for them as for the levels that they are made from.
+
 The outline and pin positions below are those of the placed and routed
 block. The views of both revisions are built by ``make signoff``, or by
 ``make views`` and ``make eco-views`` alone (section Hand-off views).
@@ -322,3 +327,32 @@ exceptions are in the implementation guide, section Constraints, and what
 the chip needs of them is in Clocks and Resets above. The ECO revision's
 functional SDC, ``eco/xsenc_eco_func.sdc``, is the base's sign-off reading
 with the two revised budgets, and is read and written the same way.
+
+
+Release 1.2
+-----------
+
+Release 1.2 ships four levels. ``xsenc`` and ``xsenc_eco`` are unchanged
+from release 1.1. ``xsenc_frame_done`` is ``xsenc`` with the end-of-frame
+interrupt added as an ECO on its routed layout, and
+``xsenc_eco_frame_done`` is the ECO revision made from it, exactly as
+``xsenc_eco`` is made from ``xsenc``.
+
+For software, the frame-done levels differ in two places:
+
+* ``STATUS`` bit 8 is ``FRAME_DONE``, set once for each accepted frame
+  when the coder has finished with it, and ``IRQEN`` bit 8 enables it onto
+  ``irq``. You can reload ``BUDGET`` and the band gains on this interrupt
+  instead of polling ``STATE.IN_FRAME`` or ``FRAMES``. The interface
+  description, section Frame done, gives the outcome for short, long,
+  dropped and skipped frames and for each reset.
+* ``ID`` reads ``0x58530101``, where the other levels read ``0x58530100``.
+
+For chip integration nothing at the boundary changes. The ports, pin
+positions, pin order, outline, supply pins, port budgets and clock
+windows of ``xsenc_frame_done`` are those of ``xsenc``, and those of
+``xsenc_eco_frame_done`` are those of ``xsenc_eco``. Their LEF abstracts
+are written in the same pin order, and the frozen comparison of each new
+level with its start keeps ports, pins, pin order and outline. The
+netlists, Liberty models, SPEF and GDS do change, and are handed over from
+``build/xsenc_frame_done/views`` and ``build/xsenc_eco_frame_done/views``.

@@ -182,8 +182,8 @@ rest dropped on overrun        set, with ``OVERRUN``, when the coder reaches the
 start skipped                  never set, because no frame was accepted
 ``core_rst_n`` in the frame    the frame is abandoned and never sets it
 ``axil_rst_n`` in the frame    STATUS clears, the core finishes the frame, and the
-                               bit is set unless the event reaches STATUS while
-                               the reset is still asserted
+                               bit is set unless the event reaches STATUS before
+                               the register file leaves reset (see Resets)
 =============================  ===================================================
 
 ``FRAMES`` counts the same frames, so after the stream has gone idle each

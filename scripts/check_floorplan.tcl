@@ -58,26 +58,39 @@ result outline [expr {abs($aspect - $aspect_ratio) < 0.01}] [format "core %.2f x
 odb::dbDatabase_destroy $scan_db
 
 # Placed design
-# XSENC_CHECK_ECO names the final database of the ECO revision, which is
-# checked in place of the placed one, with the revision's stream pins.
+# XSENC_CHECK_ECO names the final database of an ECO, which is checked in
+# place of the placed one. The pin revision's databases are held to its
+# stream pins, and the frame-done block's (XSENC_CHECK_PINS=base) to the
+# base's. XSENC_CHECK_START names the database that the ECO started from.
 set eco_database ""
 if {[info exists ::env(XSENC_CHECK_ECO)]} {
   set eco_database $::env(XSENC_CHECK_ECO)
 }
+set pin_rules revision
+if {[info exists ::env(XSENC_CHECK_PINS)]} {
+  set pin_rules $::env(XSENC_CHECK_PINS)
+}
+if {$pin_rules ni {base revision}} {
+  error "check: XSENC_CHECK_PINS is $pin_rules, not base or revision"
+}
+set start_database $build_dir/final.odb
+if {[info exists ::env(XSENC_CHECK_START)]} {
+  set start_database $::env(XSENC_CHECK_START)
+}
 if {$eco_database eq ""} {
   read_db $build_dir/place.odb
 } else {
-  puts "check: ECO revision database $eco_database"
+  puts "check: ECO database $eco_database, started from $start_database, $pin_rules pin rules"
   read_db $eco_database
 }
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 lassign [rect_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 
-# Utilization of the ECO revision against its base
-# The revision starts from the base's final database, whose starting
-# utilization is checked above. Its cells and macros, fill aside, may take
-# no more than the tolerance beyond the base's.
+# Utilization of an ECO against its start
+# An ECO starts from a final database whose starting utilization is
+# checked above. Its cells and macros, fill aside, may take no more than
+# the tolerance beyond the start's.
 proc used_area {block} {
   set used 0.0
   foreach inst [$block getInsts] {
@@ -89,7 +102,7 @@ proc used_area {block} {
 }
 if {$eco_database ne ""} {
   set base_db [odb::dbDatabase_create]
-  odb::read_db $base_db $build_dir/final.odb
+  odb::read_db $base_db $start_database
   set base_used [used_area [[$base_db getChip] getBlock]]
   odb::dbDatabase_destroy $base_db
   set eco_used [used_area $block]
@@ -245,7 +258,7 @@ set pin_groups [list \
 
 # The ECO revision moves the stream pins to the east third of the north
 # edge, over the free strip, and leaves the link clock and reset in the east.
-if {$eco_database ne ""} {
+if {$eco_database ne "" && $pin_rules eq "revision"} {
   set pin_groups [lreplace $pin_groups 6 8 \
     stream north [concat [bus m_axis_tdata 31] m_axis_tvalid m_axis_tready m_axis_tlast] \
     link east {link_clk link_rst_n}]
