@@ -218,32 +218,36 @@ proc refine_targets {insts rounds} {
   upvar targets targets
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $insts {
-      set xs {}
-      set ys {}
+      set taps {}
+      set others {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet_* [$net getName]]} continue
-        # On a net of the start only its driver counts, so that a tap on a
-        # busy net stays beside the driver and adds little wire to it
-        set others [$net getITerms]
-        if {[dict exists $::pins_before [$net getName]]} {
-          set others [lmap other $others {expr {[$other isOutputSignal] ? $other : [continue]}}]
-        }
-        foreach other $others {
+        foreach other [$net getITerms] {
           set other_inst [$other getInst]
           if {$other_inst eq $inst} continue
           if {[dict exists $targets [$other_inst getName]]} {
-            lassign [dict get $targets [$other_inst getName]] x y
+            set place [dict get $targets [$other_inst getName]]
           } elseif {[dict exists $::start_cells [$other_inst getName]]} {
-            lassign [cell_centre $other_inst] x y
+            set place [cell_centre $other_inst]
           } else {
             continue
           }
-          lappend xs $x
-          lappend ys $y
+          if {[dict exists $::pins_before [$net getName]]} {
+            if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+              lappend taps $place
+            }
+          } else {
+            lappend others $place
+          }
         }
       }
-      if {![llength $xs]} continue
+      # A cell that taps nets of the start stands by their drivers, so that
+      # the start's nets, some of them on critical paths, gain little wire
+      set places [expr {[llength $taps] ? $taps : $others}]
+      if {![llength $places]} continue
+      set xs [lmap place $places {lindex $place 0}]
+      set ys [lmap place $places {lindex $place 1}]
       dict set targets [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     }
