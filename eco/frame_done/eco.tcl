@@ -188,7 +188,7 @@ dict for {port info} [dict get $delta ports] {
 set logic_insts {}
 dict for {cell info} [dict get $delta cells] {
   set master [dict get $info type]
-  set inst [new_inst $master eco_frame_done[string map {$ _ \\ {}} $cell]]
+  set inst [new_inst $master eco_frame_done_[string map {$ _ \\ {}} $cell]]
   lappend logic_insts $inst
   dict for {pin bits} [dict get $info connections] {
     set bit [lindex $bits 0]
