@@ -203,6 +203,50 @@ dict for {cell info} [dict get $delta cells] {
 }
 puts "eco: [llength $logic_insts] logic cells from $build_dir/delta.json"
 
+# Keep every tapped net of the start within the fanout limit
+# Where the new loads would take a net past 8, they move to the output of
+# a buffer that the start already hangs on that net, which carries the
+# same value and has room.
+set max_fanout 8
+proc fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+dict for {port net} $bindings {
+  if {![dict exists $pins_before [$net getName]] || [fanout $net] <= $max_fanout} continue
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $logic_insts [$iterm getInst]] >= 0} {
+      lappend new_loads $iterm
+    }
+  }
+  set best ""
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+    set buffered [[$load findITerm X] getNet]
+    if {[fanout $buffered] + [llength $new_loads] > $max_fanout} continue
+    if {$best eq "" || [fanout $buffered] < [fanout $best]} {
+      set best $buffered
+    }
+  }
+  if {$best eq ""} {
+    error "eco: [$net getName] would drive [fanout $net] loads, and no buffer on it has room for [llength $new_loads]"
+  }
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  set line "tap of $port moved from [$net getName] to [$best getName], which a buffer drives, for the fanout limit"
+  puts "eco: $line"
+  puts $changes $line
+}
+
 # Connect the supplies of the new cells
 global_connect
 
