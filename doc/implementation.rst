@@ -1456,7 +1456,9 @@ synthesis and against the patched RTL.
    gives them, as the block's scan flop, with a tie cell on the reset of
    each flop that has none, and the cells of ``delta.sv``. It binds their
    inputs to the start's nets by register name, and cuts the three
-   changed next states from their flops.
+   changed next states from their flops. Where the new loads would take a
+   net of the start past the fanout limit of 8, they move to the output of
+   a buffer that the start already hangs on that net.
 #. It hangs each flop on a leaf net of its own clock and gating with fewer
    than 8 sinks: ``core_clk_regs`` leaves for the event flops, which the
    RTL does not gate, and an ``axil_clk`` leaf for the STATUS flop. The

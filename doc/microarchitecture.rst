@@ -231,8 +231,11 @@ cleared after a reset of either side.
 Each unit pulses one-cycle events in ``core_clk``:
 ``event_overrun``, ``event_long_line``, ``event_short_line``,
 ``event_line_dropped``, ``event_long_frame``, ``event_short_frame``,
-``event_frame_skipped`` and ``event_no_fit``. ``axil_regs`` holds each
-until an ``axil_clk`` edge has taken it. State levels come from
+``event_frame_skipped`` and ``event_no_fit``. In the frame-done levels
+``bp_coder`` also gives ``event_frame_done``, high in the one cycle that
+its state machine spends in ``FINISH`` for a precinct with ``last`` set,
+the same condition that closes the frame in its count of open frames.
+``axil_regs`` holds each event until an ``axil_clk`` edge has taken it. State levels come from
 ``pix_in`` (``in_frame``, ``filler_owed``), ``band_histogram``
 (``hist_busy``, ``clear_done``) and ``out_fifo`` (``fifo_clearing``).
 ``axil_regs`` gives ``cfg_enable`` live to ``pix_in``.
