@@ -351,8 +351,9 @@ For software, the frame-done levels differ in two places:
 For chip integration nothing at the boundary changes. The ports, pin
 positions, pin order, outline, supply pins, port budgets and clock
 windows of ``xsenc_frame_done`` are those of ``xsenc``, and those of
-``xsenc_eco_frame_done`` are those of ``xsenc_eco``. Their LEF abstracts
-are written in the same pin order, and the frozen comparison of each new
-level with its start keeps ports, pins, pin order and outline. The
+``xsenc_eco_frame_done`` are those of ``xsenc_eco``. In the release 1.2
+run their LEF abstracts and pin order files came out byte for byte equal
+to those of release 1.1, and the frozen comparison of each new level with
+its start kept ports, pins, pin order and outline. The
 netlists, Liberty models, SPEF and GDS do change, and are handed over from
 ``build/xsenc_frame_done/views`` and ``build/xsenc_eco_frame_done/views``.

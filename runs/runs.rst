@@ -100,4 +100,21 @@ release from an                  of both    (sign-off                    at fast
 empty build folder;              levels,    view)
 core_clk skew 0.480              release
 ns at slow)                      bars
+frame-done trials      92a2c3b   GDS,       setup +0.224,   0            +0.061   0         0      not recorded      Release 1.2 run, How the run
+(ECO stage on the      and       partial    then +0.265                  at fast                                     was made
+1.1 database; first    earlier   sign-off   (flow view)
+with a long tap on
+the coder's state,
+then taps by their
+drivers; fanout 10
+found)
+start of release 1.2   0d44c0b   GDS        setup +0.299    0            +0.061   0         0      equal to 1.1      Release 1.2 run
+(make gds from an                           (flow view)                  at fast                   (byte for byte)
+empty build folder)
+release 1.2 (make      ca3465c   sign-off   setup +0.265    0            +0.061   0         0      1,111,997 cell    Release 1.2 run
+release; start kept              of both    (sign-off                    at fast                   (sign-off)
+by hash; frame-done              new        view)
+levels, 37 cells                 levels,
+changed)                         release
+                                 bars
 =====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================
