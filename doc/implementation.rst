@@ -1477,6 +1477,17 @@ synthesis and against the patched RTL.
 #. It routes the changed nets incrementally, with antenna repair, and
    fills the gaps again.
 
+Each level's configuration names the synthesized netlist that its
+``equiv`` check compares with (``files.synth``):
+
+===========================  ====================================  ==========================
+level                        ``files.synth``                       synthesized from
+===========================  ====================================  ==========================
+``xsenc``, ``xsenc_eco``     ``build/xsenc/synth.v``               ``rtl/``
+``xsenc_frame_done``,        ``build/xsenc_frame_done/synth.v``    ``rtl/`` with ``rtl.patch``
+``xsenc_eco_frame_done``
+===========================  ====================================  ==========================
+
 The pin revision of the frame-done block, ``xsenc_eco_frame_done``, is
 built by the revision's own stages (``eco/pins.tcl`` onwards) from the
 frame-done block's final database, with ``make frame-done-eco``.
