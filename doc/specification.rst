@@ -458,6 +458,19 @@ precinct in a short frame are dropped with it. Coding resumes with the
 picture header of the next accepted frame. No part of a dropped precinct enters the FIFO, so the
 stream always holds whole segments.
 
+Frame end
+---------
+
+In the levels with the frame-done change (``xsenc_frame_done`` and
+``xsenc_eco_frame_done``), ``STATUS.FRAME_DONE`` is set once for each
+accepted frame, in the cycle in which the coder finishes the frame's last
+precinct, whether it coded that precinct, dropped it after an overrun or a
+link reset, or coded it as filler. A frame whose start was skipped never
+sets it, and neither does a frame that a core reset abandons. The interface
+description, section Frame done, gives each case. ``ID`` reads
+``0x58530101`` in these levels and ``0x58530100`` in ``xsenc`` and
+``xsenc_eco``, where bit 8 of ``STATUS`` is reserved.
+
 
 Throughput and blanking
 -----------------------
