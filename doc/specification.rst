@@ -463,8 +463,8 @@ Frame end
 
 In the levels with the frame-done change (``xsenc_frame_done`` and
 ``xsenc_eco_frame_done``), ``STATUS.FRAME_DONE`` is set once for each
-accepted frame, in the cycle in which the coder finishes the frame's last
-precinct, whether it coded that precinct, dropped it after an overrun or a
+accepted frame, within four ``axil_clk`` cycles after the coder finishes
+the frame's last precinct, whether it coded that precinct, dropped it after an overrun or a
 link reset, or coded it as filler. A frame whose start was skipped never
 sets it, and neither does a frame that a core reset abandons. The interface
 description, section Frame done, gives each case. ``ID`` reads
