@@ -236,8 +236,10 @@ What was not checked
 * The release bars leave out the kit's extra DRC rules. A ``drc`` run of
   its own (``signoff run signoff/xsenc_frame_done.toml --only drc``, which
   runs them) passed on the release's ``xsenc_frame_done`` GDS in 5,207 s.
-  The same run on the ``xsenc_eco_frame_done`` GDS was started after the
-  release and had not finished at this commit.
+  The same run on the release's ``xsenc_eco_frame_done`` GDS passed in
+  4,735 s. Both runs report that density was not checked and that the
+  kit's SRAM macros are black boxes. The 1.1 revision's GDS was never run
+  with these rules.
 * One ``make release`` from an empty build folder at ca3465c was not run.
   The start was built from an empty folder at 0d44c0b and kept by its
   hashes, as described above.
