@@ -155,60 +155,95 @@ def _neighbour_indices(nq, s):
     return left_s, right_s, left_n, right_n
 
 
-def star_tetrix_pair(even_row, odd_row, cfa):
-    """Return {'y','cb','cr','d'} for one row pair of raw samples.
+def _pair_neighbours(pairs):
+    # Row pairs i - 1 and i + 1, mirrored at the top and bottom of the frame
+    above = [max(i - 1, 0) for i in range(pairs)]
+    below = [min(i + 1, pairs - 1) for i in range(pairs)]
+    return above, below
 
-    The transform is the in-line one (Cf = 3) with chroma weights 1/8
-    (e1 = e2 = 0): a vertical neighbour outside the row pair is read at its
-    mirror inside it, so each row's vertical neighbours are the other row.
+
+def star_tetrix_frame(rows, cfa):
+    """Return {'y','cb','cr','d'} for each row pair of a frame of raw samples.
+
+    The transform is the full-extent one (Cf = 0) with chroma weights 1/8
+    (e1 = e2 = 0), whole-sample symmetric at all four edges of the frame.
     """
-    width = len(even_row)
-    if width != len(odd_row) or width % 2 or width < 4:
-        raise ValueError('row pair of unequal or odd length')
+    height = len(rows)
+    if height % 2 or height < 2:
+        raise ValueError('frame of odd or zero height')
+    width = len(rows[0])
+    if width % 2 or width < 4 or any(len(row) != width for row in rows):
+        raise ValueError('rows of unequal or odd length')
+    pairs = height // 2
     nq = width // 2
     s = _cfa_shift(cfa)
-    ge, ce, go, co = [[v - 2048 for v in part] for part in _split_quads(even_row, odd_row, s)]
+    quads = [_split_quads(rows[2 * i], rows[2 * i + 1], s) for i in range(pairs)]
+    ge, ce, go, co = ([[v - 2048 for v in quad[k]] for quad in quads] for k in range(4))
     left_s, right_s, left_n, right_n = _neighbour_indices(nq, s)
+    above, below = _pair_neighbours(pairs)
+    span = range(nq)
 
     # Predict chroma from raw greens
-    ce1 = [ce[j] - ((ge[left_s[j]] + ge[right_s[j]] + 2 * go[j]) >> 2) for j in range(nq)]
-    co1 = [co[j] - ((go[left_n[j]] + go[right_n[j]] + 2 * ge[j]) >> 2) for j in range(nq)]
+    ce1 = [[ce[i][j] - ((ge[i][left_s[j]] + ge[i][right_s[j]] + go[above[i]][j] + go[i][j]) >> 2) for j in span]
+           for i in range(pairs)]
+    co1 = [[co[i][j] - ((go[i][left_n[j]] + go[i][right_n[j]] + ge[i][j] + ge[below[i]][j]) >> 2) for j in span]
+           for i in range(pairs)]
 
     # Update greens from chroma
-    ge2 = [ge[j] + ((ce1[left_n[j]] + ce1[right_n[j]] + 2 * co1[j]) >> 3) for j in range(nq)]
-    go2 = [go[j] + ((co1[left_s[j]] + co1[right_s[j]] + 2 * ce1[j]) >> 3) for j in range(nq)]
+    ge2 = [[ge[i][j] + ((ce1[i][left_n[j]] + ce1[i][right_n[j]] + co1[above[i]][j] + co1[i][j]) >> 3) for j in span]
+           for i in range(pairs)]
+    go2 = [[go[i][j] + ((co1[i][left_s[j]] + co1[i][right_s[j]] + ce1[i][j] + ce1[below[i]][j]) >> 3) for j in span]
+           for i in range(pairs)]
 
     # Take the green difference at the even-row green
-    ge3 = [ge2[j] - ((2 * go2[left_n[j]] + 2 * go2[right_n[j]]) >> 2) for j in range(nq)]
+    ge3 = [[ge2[i][j] - ((go2[above[i]][left_n[j]] + go2[above[i]][right_n[j]]
+                          + go2[i][left_n[j]] + go2[i][right_n[j]]) >> 2) for j in span]
+           for i in range(pairs)]
 
     # Update luma at the odd-row green
-    go4 = [go2[j] + ((2 * ge3[left_s[j]] + 2 * ge3[right_s[j]]) >> 3) for j in range(nq)]
+    go4 = [[go2[i][j] + ((ge3[i][left_s[j]] + ge3[i][right_s[j]]
+                          + ge3[below[i]][left_s[j]] + ge3[below[i]][right_s[j]]) >> 3) for j in span]
+           for i in range(pairs)]
 
-    return {'y': go4, 'cb': co1, 'cr': ce1, 'd': ge3}
+    return [{'y': go4[i], 'cb': co1[i], 'cr': ce1[i], 'd': ge3[i]} for i in range(pairs)]
 
 
-def inverse_star_tetrix_pair(components, cfa):
-    """Return (even_row, odd_row); rows are raw samples, not clamped."""
-    go4, co1, ce1, ge3 = (list(components[name]) for name in COMPONENTS)
-    nq = len(go4)
+def inverse_star_tetrix_frame(components_list, cfa):
+    """Return the rows of a frame from its components; rows are raw samples, not clamped."""
+    go4, co1, ce1, ge3 = ([list(components[name]) for components in components_list] for name in COMPONENTS)
+    pairs = len(go4)
+    nq = len(go4[0])
     s = _cfa_shift(cfa)
     left_s, right_s, left_n, right_n = _neighbour_indices(nq, s)
+    above, below = _pair_neighbours(pairs)
+    span = range(nq)
 
     # Undo the luma update
-    go2 = [go4[j] - ((2 * ge3[left_s[j]] + 2 * ge3[right_s[j]]) >> 3) for j in range(nq)]
+    go2 = [[go4[i][j] - ((ge3[i][left_s[j]] + ge3[i][right_s[j]]
+                          + ge3[below[i]][left_s[j]] + ge3[below[i]][right_s[j]]) >> 3) for j in span]
+           for i in range(pairs)]
 
     # Undo the green difference
-    ge2 = [ge3[j] + ((2 * go2[left_n[j]] + 2 * go2[right_n[j]]) >> 2) for j in range(nq)]
+    ge2 = [[ge3[i][j] + ((go2[above[i]][left_n[j]] + go2[above[i]][right_n[j]]
+                          + go2[i][left_n[j]] + go2[i][right_n[j]]) >> 2) for j in span]
+           for i in range(pairs)]
 
     # Undo the green update
-    ge = [ge2[j] - ((ce1[left_n[j]] + ce1[right_n[j]] + 2 * co1[j]) >> 3) for j in range(nq)]
-    go = [go2[j] - ((co1[left_s[j]] + co1[right_s[j]] + 2 * ce1[j]) >> 3) for j in range(nq)]
+    ge = [[ge2[i][j] - ((ce1[i][left_n[j]] + ce1[i][right_n[j]] + co1[above[i]][j] + co1[i][j]) >> 3) for j in span]
+          for i in range(pairs)]
+    go = [[go2[i][j] - ((co1[i][left_s[j]] + co1[i][right_s[j]] + ce1[i][j] + ce1[below[i]][j]) >> 3) for j in span]
+          for i in range(pairs)]
 
     # Undo the chroma prediction
-    ce = [ce1[j] + ((ge[left_s[j]] + ge[right_s[j]] + 2 * go[j]) >> 2) for j in range(nq)]
-    co = [co1[j] + ((go[left_n[j]] + go[right_n[j]] + 2 * ge[j]) >> 2) for j in range(nq)]
+    ce = [[ce1[i][j] + ((ge[i][left_s[j]] + ge[i][right_s[j]] + go[above[i]][j] + go[i][j]) >> 2) for j in span]
+          for i in range(pairs)]
+    co = [[co1[i][j] + ((go[i][left_n[j]] + go[i][right_n[j]] + ge[i][j] + ge[below[i]][j]) >> 2) for j in span]
+          for i in range(pairs)]
 
-    return _merge_quads(*[[v + 2048 for v in part] for part in (ge, ce, go, co)], s)
+    rows = []
+    for i in range(pairs):
+        rows += _merge_quads(*[[v + 2048 for v in part[i]] for part in (ge, ce, go, co)], s)
+    return rows
 
 
 # Wavelet
@@ -289,6 +324,14 @@ def precinct_bands(components):
         for level_index, band in enumerate(dwt53_line(components[name])):
             bands[4 * level_index + c] = [check_magnitude(v) for v in band]
     return bands
+
+
+def precinct_components(bands):
+    """Return the component lines of one precinct from its 24 bands."""
+    components = {}
+    for c, name in enumerate(COMPONENTS):
+        components[name] = idwt53_line([bands[4 * level_index + c] for level_index in range(NUM_LEVELS)])
+    return components
 
 
 def zero_bands(width):
@@ -381,7 +424,7 @@ def picture_header(settings):
     for b in range(NUM_BANDS):
         header += bytes([settings.gains[b], settings.prios[b]])
 
-    header += b'\xff\x18' + _u16(4) + bytes([0x03, 0x00])
+    header += b'\xff\x18' + _u16(4) + bytes([0x00, 0x00])
 
     header += b'\xff\x19' + _u16(18)
     for x, y in _component_positions(settings.cfa):
@@ -465,18 +508,43 @@ def words_to_bytes(words):
 
 # Frame coding
 
+def first_filler(filler_from, precincts):
+    """Return the first filler precinct of a frame in which filler_from row pairs were received.
+
+    The two precincts after the last received row pair carry the transform's
+    reach into the padded rows, so they are coded.
+    """
+    if filler_from is None:
+        return precincts
+    if filler_from <= 0:
+        return 0
+    return min(filler_from + 2, precincts)
+
+
 def encode_frame_info(rows, settings, filler_from=None, drop_from=None):
-    """Return (segments, records, events); a record is (q, r, flags) per coded precinct."""
+    """Return (segments, records, events); a record is (q, r, flags) per coded precinct.
+
+    filler_from is the number of row pairs received in a short frame. Every
+    row after them is taken as 2048, whatever rows holds.
+    """
     settings.validate()
     width, height = settings.width, settings.height
     precincts = height // 2
     budget = settings.effective_budget()
     ng = band_groups(width)
-    fillers_start = precincts if filler_from is None else max(min(filler_from, precincts), 0)
-    if drop_from is not None and drop_from >= fillers_start and drop_from < precincts:
+    received = precincts if filler_from is None else max(min(filler_from, precincts), 0)
+    fillers_start = first_filler(received, precincts)
+    if drop_from is not None and fillers_start <= drop_from < precincts:
         raise ValueError('filler precincts are never dropped')
-    if len(rows) < 2 * fillers_start:
+    if len(rows) < 2 * received:
         raise ValueError('too few rows for the frame')
+
+    # Transform the frame padded with 2048
+    frame = [list(row) for row in rows[:2 * received]] + [[2048] * width for _ in range(height - 2 * received)]
+    if any(len(row) != width for row in frame):
+        raise ValueError(f'a row is not {width} samples wide')
+    transformed = star_tetrix_frame(frame, settings.cfa)
+    assert not any(any(line) for components in transformed[fillers_start:] for line in components.values())
 
     events = set()
     if settings.budget_raised():
@@ -489,16 +557,9 @@ def encode_frame_info(rows, settings, filler_from=None, drop_from=None):
             break
         h_pre, h_post = header_bytes(p, precincts)
 
-        # Transform the row pair, or take a zero precinct for a filler
+        # Take the precinct's bands, or a zero precinct for a filler
         filler = p >= fillers_start
-        if filler:
-            bands = zero_bands(width)
-        else:
-            even_row, odd_row = rows[2 * p], rows[2 * p + 1]
-            if len(even_row) != width or len(odd_row) != width:
-                raise ValueError(f'row pair {p} is not {width} samples wide')
-            components = star_tetrix_pair(even_row, odd_row, settings.cfa)
-            bands = precinct_bands(components)
+        bands = zero_bands(width) if filler else precinct_bands(transformed[p])
 
         # Choose Q and R for the bits left after the headers
         hist = histogram(bands)
@@ -630,7 +691,7 @@ def _parse_picture_header(reader):
 
     reader.expect(b'\xff\x18', 'CTS marker')
     _expect_value(reader.number(2, 'Lcts'), 4, 'Lcts')
-    _expect_value(reader.number(1, 'CTS Cf'), 0x03, 'CTS Cf')
+    _expect_value(reader.number(1, 'CTS Cf'), 0x00, 'CTS Cf')
     _expect_value(reader.number(1, 'CTS e1 e2'), 0x00, 'CTS e1 e2')
 
     reader.expect(b'\xff\x19', 'CRG marker')
@@ -714,13 +775,16 @@ def _decode_precinct_data(data, settings, t_list):
     return bands, pos
 
 
-def reconstruct_row_pair(bands, settings):
-    """Return (even_row, odd_row) from the 24 bands of one precinct, clamped to 12 bits."""
-    components = {}
-    for c, name in enumerate(COMPONENTS):
-        components[name] = idwt53_line([bands[4 * level_index + c] for level_index in range(NUM_LEVELS)])
-    even_row, odd_row = inverse_star_tetrix_pair(components, settings.cfa)
-    return [min(max(v, 0), 4095) for v in even_row], [min(max(v, 0), 4095) for v in odd_row]
+def _rebuild_rows(frame):
+    # Take missing precincts as zero, and keep the row pairs that none of them reaches
+    settings = frame['settings']
+    precincts = settings.height // 2
+    received = len(frame['coefficients'])
+    components_list = [precinct_components(bands) for bands in frame['coefficients']]
+    components_list += [precinct_components(zero_bands(settings.width))] * (precincts - received)
+    rows = inverse_star_tetrix_frame(components_list, settings.cfa)
+    kept = precincts if received == precincts else max(received - 2, 0)
+    return [[min(max(v, 0), 4095) for v in row] for row in rows[:2 * kept]]
 
 
 def _decode_frame(data, start):
@@ -735,6 +799,7 @@ def _decode_frame(data, start):
             segment_start = reader.pos
             # Accept a frame cut short by an overrun, which ends at a segment boundary
             if reader.pos == len(data) or data[reader.pos:reader.pos + 2] == SOC:
+                frame['rows'] = _rebuild_rows(frame)
                 return frame, reader.pos
         h_pre, h_post = header_bytes(p, precincts)
 
@@ -757,7 +822,7 @@ def _decode_frame(data, start):
         if not filler and frame['precincts'] and frame['precincts'][-1][2] & FLAG_FILLER:
             raise StreamError(f'coded precinct {p} after a filler precinct')
 
-        # Decode the bands and rebuild the row pair
+        # Decode the bands
         t_list = [15] * NUM_BANDS if fallback else truncations(q, r, settings.gains, settings.prios)
         bands, used_bits = _decode_precinct_data(reader.take(length, 'band data'), settings, t_list)
         if filler and used_bits != sum(band_groups(settings.width)):
@@ -765,10 +830,9 @@ def _decode_frame(data, start):
         if p == precincts - 1:
             reader.expect(EOC, 'EOC')
         assert reader.pos - segment_start == 4 * budget
-        even_row, odd_row = reconstruct_row_pair(bands, settings)
-        frame['rows'] += [even_row, odd_row]
         frame['precincts'].append((q, r, flags))
         frame['coefficients'].append(bands)
+    frame['rows'] = _rebuild_rows(frame)
     frame['complete'] = True
     return frame, reader.pos
 
@@ -778,8 +842,11 @@ def decode_stream(words):
 
     Each frame is a dict: settings (FrameSettings with the frame's budget),
     precincts [(q, r, flags)], coefficients (24 bands per precinct), rows
-    (raw samples, two per precinct) and complete (False when an overrun or
-    the end of the stream cut the frame).
+    (raw samples) and complete (False when an overrun or the end of the
+    stream cut the frame). The rows are rebuilt from the whole frame at its
+    end. A cut frame keeps only the row pairs that its precincts fix exactly,
+    all but the last two received, since each row pair also reads the
+    precinct above it and the two below.
     """
     segment_ends = None
     if words and isinstance(words[0], (list, tuple)):

@@ -73,7 +73,7 @@ DIAGONAL = ((-1, -1), (-1, 1), (1, -1), (1, 1))
 class Mosaic:
     """Star-Tetrix lifting of a whole frame, every read through the access function."""
 
-    def __init__(self, height, width, pattern_type, cf=3, e1=0, e2=0):
+    def __init__(self, height, width, pattern_type, cf, e1=0, e2=0):
         self.height = height
         self.width = width
         self.cf = cf
@@ -127,7 +127,7 @@ def reference_star_tetrix(rows, cfa):
     # Lift the whole mosaic, then read each row pair's components off their sites
     pattern_type = PATTERN_TYPE[CFA_PATTERNS[cfa]]
     plane = [[v - 2048 for v in row] for row in rows]
-    Mosaic(len(rows), len(rows[0]), pattern_type).forward(plane)
+    Mosaic(len(rows), len(rows[0]), pattern_type, 0).forward(plane)
     pairs = []
     for pair in range(len(rows) // 2):
         components = {}
@@ -138,7 +138,32 @@ def reference_star_tetrix(rows, cfa):
 
 
 def model_components(rows, cfa):
-    return [model.star_tetrix_pair(rows[2 * pair], rows[2 * pair + 1], cfa) for pair in range(len(rows) // 2)]
+    return model.star_tetrix_frame(rows, cfa)
+
+
+def nonzero_lines(lines):
+    # Map (row pair, component) to the nonzero values of its line by position
+    found = {}
+    for pair, components in enumerate(lines):
+        for name, line in zip(STREAM_ORDER, components):
+            values = {j: v for j, v in enumerate(line) if v}
+            if values:
+                found[(pair, name)] = values
+    return found
+
+
+# Component lines of the 64 x 6 frame at 2048 with 2848 at row 1, column 0, CFA 0
+IMPULSE_LINES = {
+    (0, 'y'): {0: 517, 1: -102, 2: 2},
+    (0, 'cb'): {0: -200},
+    (0, 'cr'): {0: -400},
+    (0, 'd'): {0: -425, 1: 13},
+    (1, 'y'): {0: -75, 1: -24},
+    (1, 'cr'): {0: -200},
+    (1, 'd'): {0: -206, 1: 7},
+    (2, 'y'): {0: 3, 1: 1},
+    (2, 'd'): {0: 7},
+}
 
 
 def read_markers(data):
@@ -294,14 +319,12 @@ def test_star_tetrix(rng):
         rows = random_rows(rng, 24, 10)
         check(f'Star-Tetrix CFA {cfa} matches the whole-mosaic lifting',
               model_components(rows, cfa) == reference_star_tetrix(rows, cfa))
-        restored = []
-        for components in model_components(rows, cfa):
-            restored += model.inverse_star_tetrix_pair(components, cfa)
+        restored = model.inverse_star_tetrix_frame(model_components(rows, cfa), cfa)
         check(f'Star-Tetrix CFA {cfa} inverse is exact', restored == rows)
 
         # Invert the reference too, so that it is known to be a transform
         plane = [[v - 2048 for v in row] for row in rows]
-        mosaic = Mosaic(10, 24, PATTERN_TYPE[CFA_PATTERNS[cfa]])
+        mosaic = Mosaic(10, 24, PATTERN_TYPE[CFA_PATTERNS[cfa]], 0)
         mosaic.forward(plane)
         mosaic.inverse(plane)
         check(f'whole-mosaic reference CFA {cfa} inverts', plane == [[v - 2048 for v in row] for row in rows])
@@ -333,23 +356,35 @@ def test_star_tetrix(rng):
     check('stated ranges are the interval bounds of the four steps', bounds == limits, bounds)
 
 
+def impulse_reach(row, pairs):
+    # Row pair k reads rows 2k - 3 to 2k + 5, and a mirrored row reaches no further
+    return {k for k in range(pairs) if 2 * k - 3 <= row <= 2 * k + 5}
+
+
 def test_impulse(rng):
     width, height, cfa = 64, 20, 1
+    pairs = height // 2
     settings = model.FrameSettings(width=width, height=height, cfa=cfa, budget=300)
     base = random_rows(rng, width, height)
     base_pairs = model_components(base, cfa)
     centre_pair, centre_quad = 5, 10
     outside = []
     missing = []
+    short = []
+    unlike = []
     decode_errors = []
     for row in range(height):
+        reached = set()
         for col in range(2 * centre_quad - 4, 2 * centre_quad + 6):
             rows = [r[:] for r in base]
             rows[row][col] = 4095 - rows[row][col] if rows[row][col] != 2047 else 4095
-            pairs = model_components(rows, cfa)
-            changed = {i for i in range(height // 2) if pairs[i] != base_pairs[i]}
-            if changed - {row // 2}:
-                outside.append((row, col, sorted(changed - {row // 2})))
+            pairs_now = model_components(rows, cfa)
+            if pairs_now != reference_star_tetrix(rows, cfa):
+                unlike.append((row, col))
+            changed = {i for i in range(pairs) if pairs_now[i] != base_pairs[i]}
+            reached |= changed
+            if changed - impulse_reach(row, pairs):
+                outside.append((row, col, sorted(changed - impulse_reach(row, pairs))))
             if row // 2 not in changed:
                 missing.append((row, col))
 
@@ -360,8 +395,14 @@ def test_impulse(rng):
             frames = decode(segments)
             if any(q != 0 for q, _, _ in records) or not frames or frames[0]['rows'] != rows:
                 decode_errors.append((row, col))
-    check('impulse changes no row pair but its own', not outside, outside[:4])
+
+        # Expect the whole reach where no edge folds it
+        if 5 <= row < height - 5 and reached != impulse_reach(row, pairs):
+            short.append((row, sorted(reached)))
+    check('impulse frames match the whole-mosaic lifting', not unlike, unlike[:4])
+    check('impulse changes no row pair outside rows 2k - 3 to 2k + 5', not outside, outside[:4])
     check('impulse always changes its own row pair', not missing, missing[:4])
+    check('impulses away from the edges reach every row pair of their reach', not short, short[:4])
     check('impulse frames decode exactly', not decode_errors, decode_errors[:4])
 
 
@@ -384,12 +425,9 @@ def test_round_trip(rng):
     # Invert full-range wide frames through the transforms alone
     for width in (1920, 2048):
         for cfa in range(4):
-            settings = model.FrameSettings(width=width, height=4, cfa=cfa)
             rows = random_rows(rng, width, 4)
-            restored = []
-            for pair in range(2):
-                bands = model.precinct_bands(model.star_tetrix_pair(rows[2 * pair], rows[2 * pair + 1], cfa))
-                restored += model.reconstruct_row_pair(bands, settings)
+            bands = [model.precinct_bands(components) for components in model.star_tetrix_frame(rows, cfa)]
+            restored = model.inverse_star_tetrix_frame([model.precinct_components(b) for b in bands], cfa)
             check(f'full-range transforms W {width} CFA {cfa} invert exactly', restored == rows)
 
     # Take a lossy frame through the decoder as a parse check
@@ -401,8 +439,7 @@ def test_round_trip(rng):
     frames = decode(segments)
     check('lossy frame decodes with its Q and R', frames and frames[0]['precincts'] == records and records[0][0] > 0,
           records)
-    components = model.star_tetrix_pair(rows[0], rows[1], 2)
-    bands = model.precinct_bands(components)
+    bands = model.precinct_bands(model.star_tetrix_frame(rows, 2)[0])
     q, r, _ = records[0]
     wrong = 0 if frames else 1
     for b in range(24 if frames else 0):
@@ -429,12 +466,14 @@ def test_colour_transform_stream(rng):
     print(f"  info  PIH grid {decoded['grid'][0]} x {decoded['grid'][1]}, CTS Cf {decoded['cf']} e1 {decoded['e1']} "
           f"e2 {decoded['e2']}, CRG names {decoded['pattern']}")
     check('PIH Wf and Hf give the 32 x 3 quad grid', decoded['grid'] == (32, 3), decoded['grid'])
-    check('CTS carries Cf 3, e1 0 and e2 0', (decoded['cf'], decoded['e1'], decoded['e2']) == (3, 0, 0))
+    check('CTS carries Cf 0, e1 0 and e2 0', (decoded['cf'], decoded['e1'], decoded['e2']) == (0, 0, 0))
     check('CRG names RGGB for CFA 0', decoded['pattern'] == 'RGGB', decoded['pattern'])
     check('Annex F decoder gives back every row of the impulse frame', decoded['rows'] == rows,
           first_difference(decoded['rows'], rows))
-    leaked = {STREAM_ORDER[c]: [v for v in line if v] for c, line in enumerate(decoded['lines'][1]) if any(line)}
-    check('row pair 1 carries no component of the impulse', not leaked, leaked)
+    found = nonzero_lines(decoded['lines'])
+    check('impulse frame components are the listed figures', found == IMPULSE_LINES,
+          {key: found.get(key) for key in found.keys() | IMPULSE_LINES.keys()
+           if found.get(key) != IMPULSE_LINES.get(key)})
 
     # Decode random frames at every CFA phase
     for cfa in range(4):
@@ -468,7 +507,7 @@ def test_headers():
     check('CDT', header[34:46] == b'\xff\x13\x00\x0a' + bytes([12, 0x11] * 4))
     check('WGT holds gain and priority per band', header[46:50] == b'\xff\x14\x00\x32'
           and list(header[50:98:2]) == settings.gains and list(header[51:98:2]) == settings.prios)
-    check('CTS carries Cf 3 and e1 = e2 = 0', header[98:104] == b'\xff\x18\x00\x04\x03\x00')
+    check('CTS carries Cf 0 and e1 = e2 = 0', header[98:104] == b'\xff\x18\x00\x04\x00\x00')
     for cfa in range(4):
         crg = model.picture_header(model.FrameSettings(cfa=cfa))[104:]
         got = tuple((int.from_bytes(crg[4 * k + 4:4 * k + 6], 'big'), int.from_bytes(crg[4 * k + 6:4 * k + 8], 'big'))
@@ -545,22 +584,22 @@ def test_filler(rng):
     lines[4] = lines[4][:40]
     rows, filler_from, events = model.enforce_frame(lines, settings)
     check('short frame events', events == {'SHORT_FRAME', 'LONG_LINE', 'SHORT_LINE'}, events)
-    check('odd final row is completed, so fillers start at precinct 4', filler_from == 4 and rows[7] == [2048] * 64,
+    check('odd final row is completed, so four row pairs are received', filler_from == 4 and rows[7] == [2048] * 64,
           filler_from)
     check('long line is cut', rows[2] == lines[2][:64])
     check('short line is padded with 2048', rows[4] == lines[4] + [2048] * 24)
     check('short frame is completed to its height', len(rows) == 20)
 
     segments, records, _ = model.encode_frame_info(rows, settings, filler_from)
-    check('filler precincts have Q 0, R 24 and FILLER only', records[4:] == [(0, 24, model.FLAG_FILLER)] * 6, records)
-    check('coded precincts are not fillers', all(not flags & model.FLAG_FILLER for _, _, flags in records[:4]))
-    check('coded precincts are at Q 0', all(q == 0 for q, _, _ in records[:4]), records[:4])
+    check('filler precincts have Q 0, R 24 and FILLER only', records[6:] == [(0, 24, model.FLAG_FILLER)] * 4, records)
+    check('coded precincts are not fillers', all(not flags & model.FLAG_FILLER for _, _, flags in records[:6]))
+    check('coded precincts are at Q 0', all(q == 0 for q, _, _ in records[:6]), records[:6])
     check('filler segments are the budget', [len(s) for s in segments] == [model.BMAX] * 10)
     frames = decode(segments)
     check('filler precincts decode with their headers', frames and frames[0]['precincts'] == records)
     check('filler precincts decode to zero coefficients',
-          frames and all(not any(any(band) for band in bands) for bands in frames[0]['coefficients'][4:]))
-    check('rows before the fillers decode exactly', frames and frames[0]['rows'][:8] == rows[:8])
+          frames and all(not any(any(band) for band in bands) for bands in frames[0]['coefficients'][6:]))
+    check('short frame decodes to its rows padded with 2048', frames and frames[0]['rows'] == rows)
     coded_last = segments[:-1] + [[segments[-1][0], segments[-1][1] ^ 0x0400] + segments[-1][2:]]
     check('coded precinct after a filler is rejected', decode(coded_last) is None)
 
@@ -571,6 +610,43 @@ def test_filler(rng):
     check('empty frame is all fillers', filler_from == 0 and events == {'SHORT_FRAME'})
     records = model.encode_frame_info(rows, settings, filler_from)[1]
     check('empty frame codes ten fillers', records == [(0, 24, model.FLAG_FILLER)] * 10)
+
+
+def test_short_frame(rng):
+    check('first filler index', [model.first_filler(f, 8) for f in (None, 0, 1, 5, 6, 7, 8)] == [8, 0, 3, 7, 8, 8, 8])
+    width, height = 64, 16
+    pairs = height // 2
+    for received in range(pairs):
+        cfa = received % 4
+        settings = model.FrameSettings(width=width, height=height, cfa=cfa, budget=model.BMAX)
+
+        # End an odd number of lines on a pad line
+        count = 2 * received - 1 if received % 2 else 2 * received
+        rows, filler_from, events = model.enforce_frame(random_rows(rng, width, count), settings)
+        first = 0 if received == 0 else min(received + 2, pairs)
+        label = f'{received} of {pairs} row pairs at CFA {cfa}'
+        check(f'{label}: received pairs and SHORT_FRAME', filler_from == received and 'SHORT_FRAME' in events,
+              (filler_from, events))
+
+        segments, records, _ = model.encode_frame_info(rows, settings, filler_from)
+        fillers = [p for p, (_, _, flags) in enumerate(records) if flags & model.FLAG_FILLER]
+        check(f'{label}: fillers start at precinct {first}', fillers == list(range(first, pairs)), fillers)
+
+        # Compare the coded precincts with the whole-mosaic lifting of the padded frame
+        reference = [model.precinct_bands(components) for components in reference_star_tetrix(rows, cfa)]
+        frames = decode(segments)
+        coded = frames[0]['coefficients'][:first] if frames else None
+        check(f'{label}: coded precincts are the padded frame\'s transform', coded == reference[:first])
+        check(f'{label}: the padded frame\'s transform is zero from precinct {first}',
+              not any(any(band) for bands in reference[first:] for band in bands))
+        check(f'{label}: lossless stream decodes to the padded frame',
+              frames and all(q == 0 for q, _, flags in records if not flags & model.FLAG_FILLER)
+              and frames[0]['rows'] == rows, frames and first_difference(frames[0]['rows'], rows))
+
+        # Expect the rows after the received ones to be read as 2048, whatever they hold
+        other = rows[:2 * received] + random_rows(rng, width, height - 2 * received)
+        check(f'{label}: rows after the received ones are not read',
+              model.encode_frame(other, settings, filler_from) == segments)
 
 
 def test_magnitude_range(rng):
@@ -698,13 +774,19 @@ def test_overrun(rng):
           frames and len(frames) == 2 and not frames[0]['complete'] and len(frames[0]['precincts']) == 3
           and frames[1]['complete'] and frames[1]['rows'] == follow_rows)
     whole = decode(model.encode_frame(rows, settings))
-    check('rows before the drop decode as in the whole frame', frames and whole and frames[0]['rows'] == whole[0]['rows'][:6])
-    try:
-        model.encode_frame(rows, settings, filler_from=2, drop_from=5)
-        rejected = False
-    except ValueError:
-        rejected = True
-    check('a filler precinct cannot be dropped', rejected)
+    check('a cut frame keeps the row pairs that its precincts fix, as in the whole frame',
+          frames and whole and frames[0]['rows'] == whole[0]['rows'][:2], frames and len(frames[0]['rows']))
+
+    # Fillers of a frame with two row pairs received start at precinct 4
+    rejected = []
+    for drop_from in (4, 5):
+        try:
+            model.encode_frame(rows, settings, filler_from=2, drop_from=drop_from)
+        except ValueError:
+            rejected.append(drop_from)
+    check('a filler precinct cannot be dropped', rejected == [4, 5], rejected)
+    segments = model.encode_frame(rows, settings, filler_from=2, drop_from=3)
+    check('the coded precinct before the fillers can be dropped', len(segments) == 3, len(segments))
 
 
 def test_frame_done(rng):
@@ -719,7 +801,7 @@ def test_frame_done(rng):
     rows, filler_from, enforce_events = model.enforce_frame(random_rows(rng, 64, 11), settings)
     events = model.encode_frame_info(rows, settings, filler_from)[2]
     check('a long frame sets FRAME_DONE', 'LONG_FRAME' in enforce_events and 'FRAME_DONE' in events, events)
-    rows, filler_from, enforce_events = model.enforce_frame(random_rows(rng, 64, 3), settings)
+    rows, filler_from, enforce_events = model.enforce_frame(random_rows(rng, 64, 1), settings)
     segments, records, events = model.encode_frame_info(rows, settings, filler_from)
     check('a short frame sets FRAME_DONE after its fillers',
           'SHORT_FRAME' in enforce_events and 'FRAME_DONE' in events and records[-1][2] & model.FLAG_FILLER,
@@ -783,9 +865,9 @@ def test_decoder_rejects(rng):
     check('word above 32 bits is rejected', decode_outcome(flat[:-1] + [1 << 32]) == 'rejected')
 
     # Rewrite the colour transform markers, CTS at byte 98 and CRG at byte 104
-    accepted = [value for value in (0x00, 0x01, 0x02, 0x04, 0x0F, 0x13, 0x33)
+    accepted = [value for value in (0x01, 0x02, 0x03, 0x04, 0x0F, 0x10, 0x13, 0x33)
                 if decode_outcome(with_bytes(flat, 102, [value])) != 'rejected']
-    check('CTS with Cf other than 3 is rejected', not accepted, accepted)
+    check('CTS with Cf other than 0 is rejected', not accepted, accepted)
     accepted = [value for value in (0x01, 0x10, 0x11, 0x30, 0xFF)
                 if decode_outcome(with_bytes(flat, 103, [value])) != 'rejected']
     check('CTS with e1 e2 byte other than 00 is rejected', not accepted, accepted)
@@ -855,8 +937,9 @@ def test_speed(rng):
 
 
 TESTS = [test_budget, test_geometry, test_truncation, test_wavelet, test_star_tetrix, test_impulse, test_round_trip,
-         test_colour_transform_stream, test_headers, test_segments, test_fallback, test_filler, test_magnitude_range,
-         test_cost, test_overrun, test_frame_done, test_decoder_rejects, test_crafted_streams, test_speed]
+         test_colour_transform_stream, test_headers, test_segments, test_fallback, test_filler, test_short_frame,
+         test_magnitude_range, test_cost, test_overrun, test_frame_done, test_decoder_rejects, test_crafted_streams,
+         test_speed]
 
 
 def main():
