@@ -5,7 +5,6 @@
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
-    "rtl/sram_1p_512x48.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_2p_512x16.sv",
     "rtl/sram_2p_512x32.sv",

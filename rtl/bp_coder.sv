@@ -233,7 +233,7 @@ module bp_coder
       7'd24: unit_value = 16'h0032;
       7'd49: unit_value = 16'hFF18;
       7'd50: unit_value = 16'h0004;
-      7'd51: unit_value = 16'h0300;
+      7'd51: unit_value = 16'h0000;
       7'd52: unit_value = 16'hFF19;
       7'd53: unit_value = 16'h0012;
       7'd54: unit_value = {shift ^ red_odd, 15'd0};

@@ -12,51 +12,116 @@ module line_window (
   input  logic        beat_first,
   input  logic        beat_last,
   input  logic [10:0] beat_index,
-  input  logic        beat_frame_last,
+  input  logic        beat_emit,
+  input  logic        beat_top,
+  input  logic        beat_second,
+  input  logic        beat_bottom,
+  input  logic        beat_beyond,
+  input  logic        beat_pad,
 
   output logic        column_valid,
   output logic        column_first,
   output logic        column_last,
   output logic        column_shift,
   output logic [10:0] column_index,
-  output logic        column_frame_last,
+  output logic        column_emit,
+  output logic        column_top,
+  output logic        column_second,
+  output logic        column_bottom,
+  output logic        column_beyond,
   output logic [11:0] column_ge,
   output logic [11:0] column_ce,
   output logic [11:0] column_go,
-  output logic [11:0] column_co
+  output logic [11:0] column_co,
+  output logic [11:0] column_prior_ge,
+  output logic [11:0] column_prior_go,
+  output logic [11:0] column_prior_co,
+
+  output logic [12:0] stored_prior_cr,
+  output logic [12:0] stored_cb,
+  output logic [12:0] stored_go,
+  output logic [13:0] stored_d,
+  output logic [12:0] stored_cr,
+
+  input  logic [12:0] lift_cr,
+  input  logic [12:0] lift_cb,
+  input  logic [12:0] lift_go,
+  input  logic [13:0] lift_d
 );
 
-  localparam int DELAY = 4;
+  // Cycles count from an odd beat at the input (cycle 0). The column
+  // registers hold a quad in cycle 6, the lifting's step-1 results are in
+  // cycle 9, step 2 in 12 and step 3 in 14. The level flags of index L
+  // describe the quad that is in cycle L + 1. A read issued in cycle c
+  // gives its word in cycle c + 5, and a write issued in cycle c takes the
+  // data of that cycle.
+  localparam int LEVELS = 16;
   localparam logic [11:0] SIGN = 12'h800;
+  localparam logic [63:0] EVEN_MASK = 64'h00FF_FFFF_00FF_FFFF;
+  localparam logic [63:0] CO_MASK = 64'hFF00_0000_FF00_0000;
 
   logic [9:0]  position_next;
   logic [9:0]  position;
-  logic        even_bank;
-  logic [23:0] even_held;
-  logic        even_write;
-  logic        even_read;
-  logic        frame_shift;
+
   logic        pair_shift;
+  logic        pair_top;
 
-  logic [1:0]  even_enable;
-  logic        even_write_enable;
-  logic [8:0]  even_address;
-  logic [47:0] even_write_data;
-  logic [47:0] even_read_data [2];
-  logic        even_read_bank;
+  logic        level_valid [LEVELS];
+  logic        level_odd [LEVELS];
+  logic        level_first [LEVELS];
+  logic        level_last [LEVELS];
 
-  logic [47:0] even_transport [2];
+  logic [23:0] odd_data [5];
+  logic [23:0] even_data;
+  logic [7:0]  co_hi;
 
-  logic        odd_valid [DELAY];
-  logic        odd_first [DELAY];
-  logic        odd_last [DELAY];
-  logic        odd_parity [DELAY];
-  logic [23:0] odd_data [DELAY];
+  logic        even_write;
+  logic [23:0] even_held;
+  logic        co_single;
+  logic [7:0]  co_held;
 
-  logic [47:0] even_word;
-  logic [23:0] even_upper;
-  logic [23:0] even_pair;
-  logic [23:0] odd_pair;
+  logic        lw0_enable;
+  logic        lw0_write;
+  logic [8:0]  lw0_address;
+  logic [63:0] lw0_write_data;
+  logic [63:0] lw0_mask;
+  logic [63:0] lw0_read_data;
+  logic [63:0] lw0_transport;
+  logic [3:0]  lw0_loaded;
+  logic [63:0] lw0_word;
+
+  logic        pair_pad;
+  logic [7:0]  co_hi_column;
+
+  logic        lw_read_issue [1:3];
+  logic        lw_write_issue [1:3];
+  logic        lw_enable [1:3];
+  logic        lw_write [1:3];
+  logic [8:0]  lw_address [1:3];
+  logic [8:0]  lw_read_count [1:3];
+  logic [8:0]  lw_write_count [1:3];
+  logic [63:0] lw_write_data [1:3];
+  logic [31:0] lw_write_held [1:3];
+  logic [31:0] lw_write_quad [1:3];
+  logic [63:0] lw_read_data [1:3];
+  logic [63:0] lw_transport [1:3];
+  logic [3:0]  lw_loaded [1:3];
+  logic [63:0] lw_word [1:3];
+  logic [31:0] lw_quad [1:3];
+
+  logic [11:0] carry_go [3];
+  logic [11:0] carry_co [3];
+  logic [11:0] carry_ge [3];
+  logic [12:0] lift_cr_late;
+  logic [12:0] lift_cb_late;
+  logic [5:0]  cr_mid_write;
+  logic [13:0] lift_d_late;
+  logic [2:0]  cr_high_late [6];
+  logic [3:0]  cr_low_late [10];
+  logic [5:0]  cr_mid_late [7];
+  logic [2:0]  cr_top_late [4];
+  logic [12:0] go_late [3];
+  logic [13:0] d_late [2];
 
   // Count beats along the line
   assign position = beat_first ? 10'd0 : position_next;
@@ -67,168 +132,290 @@ module line_window (
     else if (beat_valid)
       position_next <= position + 10'd1;
 
-  // Latch the CFA phase and the row pair
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n)
-      frame_shift <= 1'b0;
-    else if (beat_valid & beat_first & ~beat_odd & (beat_index == 11'd0))
-      frame_shift <= fs_cfa[1] ^ fs_cfa[0];
-
+  // Latch the pass description with the first odd beat
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       pair_shift <= 1'b0;
+      pair_top <= 1'b0;
+      pair_pad <= 1'b0;
       column_index <= 11'd0;
-      column_frame_last <= 1'b0;
+      column_emit <= 1'b0;
+      column_top <= 1'b0;
+      column_second <= 1'b0;
+      column_bottom <= 1'b0;
+      column_beyond <= 1'b0;
     end else if (beat_valid & beat_first & beat_odd) begin
-      pair_shift <= frame_shift;
+      pair_shift <= fs_cfa[1] ^ fs_cfa[0];
+      pair_top <= beat_top;
+      pair_pad <= beat_pad;
       column_index <= beat_index;
-      column_frame_last <= beat_frame_last;
+      column_emit <= beat_emit;
+      column_top <= beat_top;
+      column_second <= beat_second;
+      column_bottom <= beat_bottom;
+      column_beyond <= beat_beyond;
     end
 
   assign column_shift = pair_shift;
 
-  // Alternate the even-row SRAMs by row pair
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n)
-      even_bank <= 1'b0;
-    else if (beat_valid & beat_odd & beat_last)
-      even_bank <= ~even_bank;
-
-  // Pack the even row four samples to a word
-  assign even_write = beat_valid & ~beat_odd & (position[0] | beat_last);
-  assign even_read = beat_valid & beat_odd & ~position[0];
-
-  always_ff @(posedge clk)
-    if (beat_valid & ~position[0])
-      even_held <= beat_data;
-
-  always_ff @(posedge clk)
-    even_address <= position[9:1];
-
-  always_ff @(posedge clk)
-    if (position[0])
-      even_write_data <= {beat_data, even_held};
-    else
-      even_write_data <= {beat_data, beat_data};
-
+  // Follow each odd beat through the levels
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      even_enable <= 2'b00;
-      even_write_enable <= 1'b0;
-      even_read_bank <= 1'b0;
+      for (int level = 0; level < LEVELS; level++) begin
+        level_valid[level] <= 1'b0;
+        level_odd[level] <= 1'b0;
+        level_first[level] <= 1'b0;
+        level_last[level] <= 1'b0;
+      end
     end else begin
-      even_enable[0] <= (even_write | even_read) & ~even_bank;
-      even_enable[1] <= (even_write | even_read) & even_bank;
-      even_write_enable <= even_write;
-      if (even_read)
-        even_read_bank <= even_bank;
+      level_valid[0] <= beat_valid & beat_odd;
+      level_odd[0] <= position[0];
+      level_first[0] <= beat_valid & beat_odd & beat_first;
+      level_last[0] <= beat_valid & beat_odd & beat_last;
+      for (int level = 1; level < LEVELS; level++) begin
+        level_valid[level] <= level_valid[level - 1];
+        level_odd[level] <= level_odd[level - 1];
+        level_first[level] <= level_first[level - 1];
+        level_last[level] <= level_last[level - 1];
+      end
     end
 
-  sram_1p_512x48 u_lw0 (
-    .clk        (clk),
-    .enable     (even_enable[0]),
-    .write      (even_write_enable),
-    .address    (even_address),
-    .write_data (even_write_data),
-    .read_data  (even_read_data[0])
-  );
+  // Pack the even row and the odd row's chroma into u_lw0
+  // Each quad takes 32 bits: the even beat as received in 23:0 and bits
+  // 11:4 of the odd row's chroma sample in 31:24, written by the pass with
+  // the other mask, so the two kinds of write never overlap in a word.
+  assign co_hi = (fs_cfa[1] ^ fs_cfa[0]) ? beat_data[11:4] : beat_data[23:16];
+  assign even_write = beat_valid & ~beat_odd & (position[0] | beat_last);
 
-  sram_1p_512x48 u_lw1 (
-    .clk        (clk),
-    .enable     (even_enable[1]),
-    .write      (even_write_enable),
-    .address    (even_address),
-    .write_data (even_write_data),
-    .read_data  (even_read_data[1])
-  );
+  always_ff @(posedge clk)
+    if (beat_valid & ~position[0]) begin
+      even_held <= beat_data;
+      co_held <= co_hi;
+    end
 
-  // Hold u_lw2 and u_lw3 idle
-  // The in-line transform reads no other row pair, so the odd row is never
-  // stored. The two macros keep their places in the floorplan.
-  sram_1p_512x48 u_lw2 (
-    .clk        (clk),
-    .enable     (1'b0),
-    .write      (1'b0),
-    .address    (9'd0),
-    .write_data (48'd0),
-    .read_data  ()
-  );
-
-  sram_1p_512x48 u_lw3 (
-    .clk        (clk),
-    .enable     (1'b0),
-    .write      (1'b0),
-    .address    (9'd0),
-    .write_data (48'd0),
-    .read_data  ()
-  );
-
-  // Carry the read data one cycle toward the lifting array
-  for (genvar k = 0; k < 2; k++) begin : g_transport
-    always_ff @(posedge clk)
-      even_transport[k] <= even_read_data[k];
-  end
-
-  // Delay the odd row to meet its stored neighbours
+  // Read each word on its first odd beat and write its chroma bits on the
+  // second, or one cycle after a last beat that has no second
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      for (int stage = 0; stage < DELAY; stage++) begin
-        odd_valid[stage] <= 1'b0;
-        odd_first[stage] <= 1'b0;
-        odd_last[stage] <= 1'b0;
-      end
+      lw0_enable <= 1'b0;
+      lw0_write <= 1'b0;
+      co_single <= 1'b0;
     end else begin
-      odd_valid[0] <= beat_valid & beat_odd;
-      odd_first[0] <= beat_valid & beat_odd & beat_first;
-      odd_last[0] <= beat_valid & beat_odd & beat_last;
-      for (int stage = 1; stage < DELAY; stage++) begin
-        odd_valid[stage] <= odd_valid[stage - 1];
-        odd_first[stage] <= odd_first[stage - 1];
-        odd_last[stage] <= odd_last[stage - 1];
-      end
+      co_single <= beat_valid & beat_odd & beat_last & ~position[0];
+      lw0_enable <= even_write | (beat_valid & beat_odd) | co_single;
+      lw0_write <= even_write | (beat_valid & beat_odd & position[0]) | co_single;
     end
 
   always_ff @(posedge clk) begin
-    odd_parity[0] <= position[0];
-    odd_data[0] <= beat_data;
-    for (int stage = 1; stage < DELAY; stage++) begin
-      odd_parity[stage] <= odd_parity[stage - 1];
-      odd_data[stage] <= odd_data[stage - 1];
+    if (beat_valid & ~co_single)
+      lw0_address <= position[9:1];
+
+    if (even_write) begin
+      lw0_mask <= EVEN_MASK;
+      lw0_write_data <= position[0] ? {8'd0, beat_data, 8'd0, even_held} : {8'd0, beat_data, 8'd0, beat_data};
+    end else begin
+      lw0_mask <= CO_MASK;
+      lw0_write_data <= co_single ? {co_held, 24'd0, co_held, 24'd0} : {co_hi, 24'd0, co_held, 24'd0};
     end
   end
 
-  // Pick this quad's half of the even word
-  assign even_word = even_read_bank ? even_transport[1] : even_transport[0];
-  assign even_pair = odd_parity[DELAY - 1] ? even_upper : even_word[23:0];
-  assign odd_pair = odd_data[DELAY - 1];
+  sram_1p_512x64 u_lw0 (
+    .clk        (clk),
+    .enable     (lw0_enable),
+    .write      (lw0_write),
+    .address    (lw0_address),
+    .write_data (lw0_write_data),
+    .write_mask (lw0_mask),
+    .read_data  (lw0_read_data)
+  );
 
-  always_ff @(posedge clk)
-    even_upper <= even_word[47:24];
+  // Carry each read one cycle toward the lifting array, then hold the word
+  // The pass writes the macro in the cycle after each read, so the read
+  // data and its transport copy are valid for one cycle only.
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      lw0_loaded <= 4'b0000;
+    else
+      lw0_loaded <= {lw0_loaded[2:0], beat_valid & beat_odd & ~position[0]};
+
+  always_ff @(posedge clk) begin
+    lw0_transport <= lw0_read_data;
+    if (lw0_loaded[3])
+      lw0_word <= lw0_transport;
+  end
+
+  // Delay the odd beats to the column level
+  always_ff @(posedge clk) begin
+    odd_data[0] <= beat_data;
+    for (int stage = 1; stage < 5; stage++)
+      odd_data[stage] <= odd_data[stage - 1];
+  end
 
   // Map the CFA phase to quad positions and remove the 2048 offset
+  assign even_data = pair_pad ? 24'h800800 : (level_odd[4] ? lw0_word[55:32] : lw0_word[23:0]);
+
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       column_valid <= 1'b0;
       column_first <= 1'b0;
       column_last <= 1'b0;
     end else begin
-      column_valid <= odd_valid[DELAY - 1];
-      column_first <= odd_first[DELAY - 1];
-      column_last <= odd_last[DELAY - 1];
+      column_valid <= level_valid[4];
+      column_first <= level_first[4];
+      column_last <= level_last[4];
     end
 
   always_ff @(posedge clk) begin
     if (pair_shift) begin
-      column_ge <= even_pair[11:0] ^ SIGN;
-      column_ce <= even_pair[23:12] ^ SIGN;
-      column_co <= odd_pair[11:0] ^ SIGN;
-      column_go <= odd_pair[23:12] ^ SIGN;
+      column_ge <= even_data[11:0] ^ SIGN;
+      column_ce <= even_data[23:12] ^ SIGN;
+      column_co <= odd_data[4][11:0] ^ SIGN;
+      column_go <= odd_data[4][23:12] ^ SIGN;
     end else begin
-      column_ce <= even_pair[11:0] ^ SIGN;
-      column_ge <= even_pair[23:12] ^ SIGN;
-      column_go <= odd_pair[11:0] ^ SIGN;
-      column_co <= odd_pair[23:12] ^ SIGN;
+      column_ce <= even_data[11:0] ^ SIGN;
+      column_ge <= even_data[23:12] ^ SIGN;
+      column_go <= odd_data[4][11:0] ^ SIGN;
+      column_co <= odd_data[4][23:12] ^ SIGN;
     end
   end
+
+  // Schedule the state SRAMs of the pass
+  // Each is read when its first field is needed and written when its last
+  // field is ready, at levels of opposite parity, one word per two quads.
+  assign lw_read_issue[1] = level_valid[0] & ~level_odd[0];
+  assign lw_read_issue[2] = level_valid[3] & ~level_odd[3];
+  assign lw_read_issue[3] = level_valid[6] & ~level_odd[6];
+  assign lw_write_issue[1] = (level_valid[8] & level_odd[8]) | (level_valid[9] & level_last[9] & ~level_odd[9]);
+  assign lw_write_issue[2] = (level_valid[9] & level_odd[9]) | (level_valid[10] & level_last[10] & ~level_odd[10]);
+  assign lw_write_issue[3] = (level_valid[14] & level_odd[14]) | (level_valid[15] & level_last[15] & ~level_odd[15]);
+
+  // Gather the fields of each quad for the state SRAMs
+  always_ff @(posedge clk) begin
+    carry_go[0] <= column_go ^ SIGN;
+    carry_co[0] <= column_co ^ SIGN;
+    carry_ge[0] <= column_ge ^ SIGN;
+    for (int stage = 1; stage < 3; stage++) begin
+      carry_go[stage] <= carry_go[stage - 1];
+      carry_co[stage] <= carry_co[stage - 1];
+      carry_ge[stage] <= carry_ge[stage - 1];
+    end
+    lift_cr_late <= lift_cr;
+    lift_cb_late <= lift_cb;
+    cr_mid_write <= stored_prior_cr[9:4];
+    lift_d_late <= lift_d;
+    go_late[0] <= lift_go;
+    go_late[1] <= go_late[0];
+    go_late[2] <= go_late[1];
+    cr_high_late[0] <= stored_prior_cr[12:10];
+    for (int stage = 1; stage < 6; stage++)
+      cr_high_late[stage] <= cr_high_late[stage - 1];
+  end
+
+  assign lw_write_quad[1] = {stored_prior_cr[3:0], carry_co[2][3:0], carry_ge[2], carry_go[2]};
+  assign lw_write_quad[2] = {cr_mid_write, lift_cb_late, lift_cr_late};
+  assign lw_write_quad[3] = {2'b00, cr_high_late[5], lift_d_late, go_late[2]};
+
+  for (genvar k = 1; k <= 3; k++) begin : g_state
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) begin
+        lw_enable[k] <= 1'b0;
+        lw_write[k] <= 1'b0;
+        lw_read_count[k] <= 9'd0;
+        lw_write_count[k] <= 9'd0;
+        lw_loaded[k] <= 4'b0000;
+      end else begin
+        lw_enable[k] <= (lw_read_issue[k] & ~pair_top) | lw_write_issue[k];
+        lw_write[k] <= lw_write_issue[k];
+        if (beat_valid & beat_odd & beat_first)
+          lw_read_count[k] <= 9'd0;
+        else if (lw_read_issue[k])
+          lw_read_count[k] <= lw_read_count[k] + 9'd1;
+        if (beat_valid & beat_odd & beat_first)
+          lw_write_count[k] <= 9'd0;
+        else if (lw_write_issue[k])
+          lw_write_count[k] <= lw_write_count[k] + 9'd1;
+        lw_loaded[k] <= {lw_loaded[k][2:0], lw_read_issue[k] & ~pair_top};
+      end
+
+    always_ff @(posedge clk) begin
+      lw_address[k] <= lw_write_issue[k] ? lw_write_count[k] : lw_read_count[k];
+      lw_write_held[k] <= lw_write_quad[k];
+      if (lw_write_issue[k])
+        lw_write_data[k] <= {lw_write_quad[k], lw_write_held[k]};
+    end
+
+    always_ff @(posedge clk) begin
+      lw_transport[k] <= lw_read_data[k];
+      if (lw_loaded[k][3])
+        lw_word[k] <= lw_transport[k];
+    end
+  end
+
+  sram_1p_512x64 u_lw1 (
+    .clk        (clk),
+    .enable     (lw_enable[1]),
+    .write      (lw_write[1]),
+    .address    (lw_address[1]),
+    .write_data (lw_write_data[1]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (lw_read_data[1])
+  );
+
+  sram_1p_512x64 u_lw2 (
+    .clk        (clk),
+    .enable     (lw_enable[2]),
+    .write      (lw_write[2]),
+    .address    (lw_address[2]),
+    .write_data (lw_write_data[2]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (lw_read_data[2])
+  );
+
+  sram_1p_512x64 u_lw3 (
+    .clk        (clk),
+    .enable     (lw_enable[3]),
+    .write      (lw_write[3]),
+    .address    (lw_address[3]),
+    .write_data (lw_write_data[3]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (lw_read_data[3])
+  );
+
+  // Pick each quad's half of the state words, zero on the frame's first pass
+  assign lw_quad[1] = pair_top ? 32'd0 : (level_odd[5] ? lw_word[1][63:32] : lw_word[1][31:0]);
+  assign lw_quad[2] = pair_top ? 32'd0 : (level_odd[8] ? lw_word[2][63:32] : lw_word[2][31:0]);
+  assign lw_quad[3] = pair_top ? 32'd0 : (level_odd[11] ? lw_word[3][63:32] : lw_word[3][31:0]);
+
+  // The raw fields of the row pair before, at the column level
+  always_ff @(posedge clk)
+    co_hi_column <= pair_top ? 8'd0 : (level_odd[4] ? lw0_word[63:56] : lw0_word[31:24]);
+
+  assign column_prior_go = lw_quad[1][11:0] ^ SIGN;
+  assign column_prior_ge = lw_quad[1][23:12] ^ SIGN;
+  assign column_prior_co = {co_hi_column, lw_quad[1][27:24]} ^ SIGN;
+
+  // The lifted fields, each at the level where the lifting needs it
+  assign stored_prior_cr = lw_quad[2][12:0];
+  assign stored_cb = lw_quad[2][25:13];
+  assign stored_go = lw_quad[3][12:0];
+
+  always_ff @(posedge clk) begin
+    d_late[0] <= lw_quad[3][26:13];
+    d_late[1] <= d_late[0];
+  end
+
+  assign stored_d = d_late[1];
+
+  // Assemble the Cr of two row pairs back at level 15
+  always_ff @(posedge clk) begin
+    for (int stage = 0; stage < 10; stage++)
+      cr_low_late[stage] <= stage == 0 ? lw_quad[1][31:28] : cr_low_late[stage - 1];
+    for (int stage = 0; stage < 7; stage++)
+      cr_mid_late[stage] <= stage == 0 ? lw_quad[2][31:26] : cr_mid_late[stage - 1];
+    for (int stage = 0; stage < 4; stage++)
+      cr_top_late[stage] <= stage == 0 ? lw_quad[3][29:27] : cr_top_late[stage - 1];
+  end
+
+  assign stored_cr = {cr_top_late[3], cr_mid_late[6], cr_low_late[9]};
 
 endmodule

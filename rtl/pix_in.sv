@@ -27,7 +27,12 @@ module pix_in (
   output logic        beat_first,
   output logic        beat_last,
   output logic [10:0] beat_index,
-  output logic        beat_frame_last,
+  output logic        beat_emit,
+  output logic        beat_top,
+  output logic        beat_second,
+  output logic        beat_bottom,
+  output logic        beat_beyond,
+  output logic        beat_pad,
 
   output logic        event_long_line,
   output logic        event_short_line,
@@ -38,6 +43,7 @@ module pix_in (
 );
 
   localparam logic [23:0] PAD_BEAT = 24'h800800;
+  localparam logic [11:0] PASS_PERIOD = 12'd2200;
 
   logic [23:0] pin_data;
   logic        pin_lval;
@@ -79,9 +85,24 @@ module pix_in (
   logic        emit_beat;
   logic        emit_first;
   logic        emit_last;
+  logic        lines_done;
   logic        frame_done;
   logic [11:0] lines_at_end;
-  logic [10:0] last_pair;
+
+  logic [11:0] pass_timer;
+  logic        pass_due;
+  logic        tail_active;
+  logic        tail_line;
+  logic [11:0] tail_pass;
+  logic [11:0] tail_final;
+  logic [10:0] pairs_sent;
+  logic        tail_begins;
+  logic        tail_ends;
+  logic [11:0] pairs;
+  logic [11:0] received;
+  logic [11:0] final_pass;
+  logic [11:0] pass_index;
+  logic [11:0] next_filler;
 
   // Register the pins with no logic in front, for the ECO revision
   always_ff @(posedge clk)
@@ -147,15 +168,62 @@ module pix_in (
   assign cut_short = copying & ~sample_line;
 
   // Pad a short line, then an odd final row, after the frame ends
-  assign pad_line_begins = frame_closing & ~emit_active & line_count[0];
-  assign pad_beat = cut_short | emit_pad | pad_line_begins;
+  assign pad_line_begins = frame_closing & ~tail_active & ~emit_active & line_count[0];
+  assign pad_beat = cut_short | emit_pad | pad_line_begins | tail_begins;
   assign emit_beat = copy_beat | pad_beat;
-  assign emit_first = take_line | pad_line_begins;
+  assign emit_first = take_line | pad_line_begins | tail_begins;
   assign emit_last = emit_beat & ~emit_first & (beats_left == 11'd1);
-  assign frame_done = frame_closing & ~emit_active & ~line_count[0];
+  assign lines_done = frame_closing & ~tail_active & ~emit_active & ~line_count[0];
 
   assign lines_at_end = line_count + {11'd0, emit_active};
-  assign last_pair = fs_height[11:1] - 11'd1;
+
+  // Run trailing passes of pad beats after the last row pair
+  // The lifting reaches two row pairs down, so the last two precincts, and
+  // the two after the last received row pair of a short frame, come out of
+  // passes that carry no samples. Each follows the pass before by one
+  // row-pair period, as the units behind the lifting expect.
+  assign pairs = {1'b0, fs_height[11:1]};
+  assign received = {1'b0, line_count[11:1]};
+  assign final_pass = (received + 12'd3 < pairs + 12'd1) ? received + 12'd3 : pairs + 12'd1;
+  assign pass_due = pass_timer >= PASS_PERIOD - 12'd1;
+  assign tail_begins = tail_active & ~emit_active & pass_due;
+  assign tail_ends = tail_line & emit_last & (tail_pass == tail_final);
+  assign frame_done = (lines_done & (line_count == 12'd0)) | tail_ends;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      pass_timer <= 12'd0;
+    else if (emit_first & (line_count[0] | tail_begins))
+      pass_timer <= 12'd0;
+    else if (~pass_due)
+      pass_timer <= pass_timer + 12'd1;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      tail_active <= 1'b0;
+      tail_line <= 1'b0;
+      tail_pass <= 12'd0;
+      tail_final <= 12'd0;
+      pairs_sent <= 11'd0;
+    end else begin
+      if (lines_done & (line_count != 12'd0)) begin
+        tail_active <= 1'b1;
+        tail_pass <= received;
+        tail_final <= final_pass;
+        pairs_sent <= line_count[11:1];
+      end else if (tail_ends) begin
+        tail_active <= 1'b0;
+      end else if (tail_line & emit_last) begin
+        tail_pass <= tail_pass + 12'd1;
+      end
+
+      if (tail_begins)
+        tail_line <= 1'b1;
+      else if (emit_last)
+        tail_line <= 1'b0;
+    end
+
+  assign pass_index = tail_begins ? tail_pass : {1'b0, line_count[11:1]};
 
   // Track the frame
   always_ff @(posedge clk or negedge reset_n)
@@ -184,7 +252,7 @@ module pix_in (
     end else begin
       if (frame_done)
         line_count <= 12'd0;
-      else if (emit_last)
+      else if (emit_last & ~tail_line)
         line_count <= line_count + 12'd1;
 
       if (emit_last) begin
@@ -192,7 +260,7 @@ module pix_in (
         emit_pad <= 1'b0;
       end else if (emit_first) begin
         emit_active <= 1'b1;
-        emit_pad <= pad_line_begins;
+        emit_pad <= pad_line_begins | tail_begins;
       end else if (cut_short) begin
         emit_pad <= 1'b1;
       end
@@ -219,27 +287,45 @@ module pix_in (
       beat_first <= 1'b0;
       beat_last <= 1'b0;
       beat_index <= 11'd0;
-      beat_frame_last <= 1'b0;
+      beat_emit <= 1'b0;
+      beat_top <= 1'b0;
+      beat_second <= 1'b0;
+      beat_bottom <= 1'b0;
+      beat_beyond <= 1'b0;
+      beat_pad <= 1'b0;
     end else begin
       beat_valid <= emit_beat;
-      beat_odd <= line_count[0];
+      beat_odd <= line_count[0] | tail_begins | tail_line;
       beat_first <= emit_first;
       beat_last <= emit_last;
-      beat_index <= line_count[11:1];
-      beat_frame_last <= line_count[11:1] == last_pair;
+
+      // Describe the pass on the first beat of each odd row
+      if (emit_first) begin
+        beat_index <= pass_index[10:0] - 11'd2;
+        beat_emit <= pass_index >= 12'd2;
+        beat_top <= pass_index == 12'd0;
+        beat_second <= pass_index == 12'd1;
+        beat_bottom <= tail_begins & (pass_index == pairs);
+        beat_beyond <= tail_begins & (pass_index == pairs + 12'd1);
+        beat_pad <= tail_begins & (pass_index < pairs);
+      end
     end
 
   // Request filler precincts for a short frame
+  // Two precincts after the last received row pair still carry its reach,
+  // so fillers start after them, or at precinct 0 when no row came.
+  assign next_filler = tail_active ? {1'b0, pairs_sent} + 12'd2 : 12'd0;
+
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       filler_valid <= 1'b0;
       filler_first <= 11'd0;
       filler_owed <= 1'b0;
     end else begin
-      filler_valid <= frame_done & ~at_height;
+      filler_valid <= frame_done & (next_filler < pairs);
       if (frame_done)
-        filler_first <= line_count[11:1];
-      if (frame_done & ~at_height)
+        filler_first <= next_filler[10:0];
+      if (frame_done & (next_filler < pairs))
         filler_owed <= 1'b1;
       else if (filler_done)
         filler_owed <= 1'b0;

@@ -52,6 +52,7 @@ module precinct_buffer (
     .write      (write_hit[0]),
     .address    (address[0]),
     .write_data (bank_write_group),
+    .write_mask ({64{1'b1}}),
     .read_data  (read_data[0])
   );
 
@@ -61,6 +62,7 @@ module precinct_buffer (
     .write      (write_hit[1]),
     .address    (address[1]),
     .write_data (bank_write_group),
+    .write_mask ({64{1'b1}}),
     .read_data  (read_data[1])
   );
 
@@ -70,6 +72,7 @@ module precinct_buffer (
     .write      (write_hit[2]),
     .address    (address[2]),
     .write_data (bank_write_group),
+    .write_mask ({64{1'b1}}),
     .read_data  (read_data[2])
   );
 
@@ -79,6 +82,7 @@ module precinct_buffer (
     .write      (write_hit[3]),
     .address    (address[3]),
     .write_data (bank_write_group),
+    .write_mask ({64{1'b1}}),
     .read_data  (read_data[3])
   );
 

@@ -1,152 +1,182 @@
 // Star-Tetrix lifting
 
 module star_tetrix (
-  input  logic        clk,
-  input  logic        reset_n,
+  input  logic               clk,
+  input  logic               reset_n,
 
-  input  logic        column_valid,
-  input  logic        column_first,
-  input  logic        column_last,
-  input  logic        column_shift,
-  input  logic [10:0] column_index,
-  input  logic        column_frame_last,
-  input  logic [11:0] column_ge,
-  input  logic [11:0] column_ce,
-  input  logic [11:0] column_go,
-  input  logic [11:0] column_co,
+  input  logic               column_valid,
+  input  logic               column_first,
+  input  logic               column_last,
+  input  logic               column_shift,
+  input  logic [10:0]        column_index,
+  input  logic               column_emit,
+  input  logic               column_top,
+  input  logic               column_second,
+  input  logic               column_bottom,
+  input  logic               column_beyond,
+  input  logic signed [11:0] column_ge,
+  input  logic signed [11:0] column_ce,
+  input  logic signed [11:0] column_go,
+  input  logic signed [11:0] column_co,
+  input  logic signed [11:0] column_prior_ge,
+  input  logic signed [11:0] column_prior_go,
+  input  logic signed [11:0] column_prior_co,
 
-  output logic        quad_valid,
-  output logic        quad_first,
-  output logic        quad_last,
-  output logic [13:0] quad_y,
-  output logic [12:0] quad_ce,
-  output logic [12:0] quad_co,
-  output logic [13:0] quad_d,
-  output logic [10:0] quad_index,
-  output logic        quad_frame_last
+  input  logic signed [12:0] stored_prior_cr,
+  input  logic signed [12:0] stored_cb,
+  input  logic signed [12:0] stored_go,
+  input  logic signed [13:0] stored_d,
+  input  logic signed [12:0] stored_cr,
+
+  output logic signed [12:0] lift_cr,
+  output logic signed [12:0] lift_cb,
+  output logic signed [12:0] lift_go,
+  output logic signed [13:0] lift_d,
+
+  output logic               quad_valid,
+  output logic               quad_first,
+  output logic               quad_last,
+  output logic [13:0]        quad_y,
+  output logic [12:0]        quad_ce,
+  output logic [12:0]        quad_co,
+  output logic [13:0]        quad_d,
+  output logic [10:0]        quad_index,
+  output logic               quad_frame_last
 );
 
-  // Each window keeps the quad at its centre and the one before, and reads the next one at its input.
-  // Selects ending in a serve the pair (j-1+s, j+s), those ending in b the pair (j-s, j+1-s).
-  // A neighbour outside the row pair reads its mirror inside it, so the
-  // vertical neighbours of a sample are the one sample above or below it.
-  logic        raw_valid;
-  logic        raw_first;
-  logic        raw_last;
-  logic [11:0] raw_ge [2];
-  logic [11:0] raw_go [2];
-  logic [11:0] raw_ce;
-  logic [11:0] raw_co;
-  logic        raw_previous_a;
-  logic        raw_next_a;
-  logic        raw_previous_b;
-  logic        raw_next_b;
+  // Row pair m streams in. Step 1 gives Cr of m and Cb of m - 1, step 2 the
+  // greens of m - 1, step 3 D of m - 1 and step 4 Y of m - 2, so the quad
+  // stream carries row pair m - 2. Each window keeps the quad at its centre
+  // and the one before, and reads the next one at its input. Selects ending
+  // in a serve the pair (j-1+s, j+s), those ending in b the pair (j-s, j+1-s).
+  logic               raw_valid;
+  logic               raw_first;
+  logic               raw_last;
+  logic signed [11:0] raw_ge [2];
+  logic signed [11:0] raw_prior_go [2];
+  logic signed [11:0] raw_ce;
+  logic signed [11:0] raw_go;
+  logic signed [11:0] raw_prior_ge;
+  logic signed [11:0] raw_prior_co;
+  logic               raw_previous_a;
+  logic               raw_next_a;
+  logic               raw_previous_b;
+  logic               raw_next_b;
 
-  logic [11:0] ce_near_a;
-  logic [11:0] ce_near_b;
-  logic [11:0] co_near_a;
-  logic [11:0] co_near_b;
+  logic signed [11:0] ge_in;
+  logic signed [11:0] prior_go_in;
+  logic signed [11:0] ge_near_a;
+  logic signed [11:0] ge_near_b;
+  logic signed [11:0] prior_go_near_a;
+  logic signed [11:0] prior_go_near_b;
 
-  logic        predict_valid;
-  logic        predict_first;
-  logic        predict_last;
-  logic [12:0] predict_ce_sum;
-  logic [12:0] predict_co_sum;
-  logic [11:0] predict_ce;
-  logic [11:0] predict_co;
-  logic [11:0] predict_ge;
-  logic [11:0] predict_go;
-  logic [13:0] predict_ce_total;
-  logic [13:0] predict_co_total;
+  logic               predict_valid;
+  logic               predict_first;
+  logic               predict_last;
+  logic signed [13:0] predict_ce_sum;
+  logic signed [13:0] predict_co_sum;
+  logic signed [11:0] predict_ce;
+  logic signed [11:0] predict_prior_co;
+  logic signed [11:0] predict_prior_ge;
+  logic signed [11:0] predict_prior_go;
 
-  logic        chroma_valid;
-  logic        chroma_first;
-  logic        chroma_last;
-  logic [12:0] chroma_ce;
-  logic [12:0] chroma_co;
-  logic [11:0] chroma_ge;
-  logic [11:0] chroma_go;
+  logic               chroma_valid;
+  logic               chroma_first;
+  logic               chroma_last;
+  logic signed [12:0] chroma_ce;
+  logic signed [12:0] chroma_co;
+  logic signed [11:0] chroma_prior_ge;
+  logic signed [11:0] chroma_prior_go;
+  logic signed [12:0] cr_in;
 
-  logic        window_chroma_valid;
-  logic        window_chroma_first;
-  logic        window_chroma_last;
-  logic [12:0] window_ce [2];
-  logic [12:0] window_co [2];
-  logic [11:0] window_chroma_ge;
-  logic [11:0] window_chroma_go;
-  logic        chroma_previous_a;
-  logic        chroma_next_a;
-  logic        chroma_previous_b;
-  logic        chroma_next_b;
+  logic               window_chroma_valid;
+  logic               window_chroma_first;
+  logic               window_chroma_last;
+  logic signed [12:0] window_co [2];
+  logic signed [12:0] window_prior_cr [2];
+  logic signed [12:0] window_cr;
+  logic signed [12:0] window_held_cb;
+  logic signed [11:0] window_prior_ge;
+  logic signed [11:0] window_prior_go;
+  logic               chroma_previous_a;
+  logic               chroma_next_a;
+  logic               chroma_previous_b;
+  logic               chroma_next_b;
 
-  logic [12:0] ge_near_a;
-  logic [12:0] ge_near_b;
-  logic [12:0] go_near_a;
-  logic [12:0] go_near_b;
+  logic signed [12:0] co_near_a;
+  logic signed [12:0] co_near_b;
+  logic signed [12:0] prior_cr_near_a;
+  logic signed [12:0] prior_cr_near_b;
 
-  logic        update_valid;
-  logic        update_first;
-  logic        update_last;
-  logic [13:0] update_ge_sum;
-  logic [13:0] update_go_sum;
-  logic [12:0] update_ce;
-  logic [12:0] update_co;
-  logic [11:0] update_ge;
-  logic [11:0] update_go;
-  logic [14:0] update_ge_total;
-  logic [14:0] update_go_total;
+  logic               update_valid;
+  logic               update_first;
+  logic               update_last;
+  logic signed [14:0] update_ge_sum;
+  logic signed [14:0] update_go_sum;
+  logic signed [11:0] update_prior_ge;
+  logic signed [11:0] update_prior_go;
+  logic signed [12:0] update_held_cb;
 
-  logic        green_valid;
-  logic        green_first;
-  logic        green_last;
-  logic [12:0] green_ge;
-  logic [12:0] green_go;
-  logic [12:0] green_ce;
-  logic [12:0] green_co;
+  logic               green_valid;
+  logic               green_first;
+  logic               green_last;
+  logic signed [12:0] green_ge;
+  logic signed [12:0] green_go;
+  logic signed [12:0] green_held_cb;
+  logic signed [12:0] held_go_in;
 
-  logic        window_green_valid;
-  logic        window_green_first;
-  logic        window_green_last;
-  logic [12:0] window_go [2];
-  logic [12:0] window_green_ge;
-  logic [12:0] window_green_ce;
-  logic [12:0] window_green_co;
-  logic        green_previous_b;
-  logic        green_next_b;
+  logic               window_green_valid;
+  logic               window_green_first;
+  logic               window_green_last;
+  logic signed [12:0] window_go [2];
+  logic signed [12:0] window_held_go [2];
+  logic signed [12:0] window_green_ge;
+  logic signed [12:0] window_green_held_cb;
+  logic               green_previous_b;
+  logic               green_next_b;
 
-  logic [12:0] diagonal_a;
-  logic [12:0] diagonal_b;
-  logic [13:0] diagonal_sum;
+  logic signed [12:0] go_near_a;
+  logic signed [12:0] go_near_b;
+  logic signed [12:0] held_go_near_a;
+  logic signed [12:0] held_go_near_b;
+  logic signed [14:0] diagonal_sum;
 
-  logic        difference_valid;
-  logic        difference_first;
-  logic        difference_last;
-  logic [13:0] difference_d;
-  logic [12:0] difference_go;
-  logic [12:0] difference_ce;
-  logic [12:0] difference_co;
+  logic               difference_valid;
+  logic               difference_first;
+  logic               difference_last;
+  logic signed [13:0] difference_d;
+  logic signed [12:0] difference_held_go;
+  logic signed [12:0] difference_held_cb;
+  logic signed [13:0] d_in;
 
-  logic        window_luma_valid;
-  logic        window_luma_first;
-  logic        window_luma_last;
-  logic [13:0] window_d [2];
-  logic [12:0] window_luma_go;
-  logic [12:0] window_luma_ce;
-  logic [12:0] window_luma_co;
-  logic        luma_previous_a;
-  logic        luma_next_a;
+  logic               window_luma_valid;
+  logic               window_luma_first;
+  logic               window_luma_last;
+  logic signed [13:0] window_d [2];
+  logic signed [13:0] window_held_d [2];
+  logic signed [12:0] window_luma_held_go;
+  logic signed [12:0] window_luma_held_cb;
+  logic               luma_previous_a;
+  logic               luma_next_a;
 
-  logic [13:0] d_near_a;
-  logic [13:0] d_near_b;
+  logic signed [13:0] d_near_a;
+  logic signed [13:0] d_near_b;
+  logic signed [13:0] held_d_near_a;
+  logic signed [13:0] held_d_near_b;
 
-  logic        luma_valid;
-  logic        luma_first;
-  logic        luma_last;
-  logic [14:0] luma_sum;
-  logic [12:0] luma_go;
-  logic [13:0] luma_d;
-  logic [12:0] luma_ce;
-  logic [12:0] luma_co;
+  logic               luma_valid;
+  logic               luma_first;
+  logic               luma_last;
+  logic signed [15:0] luma_sum;
+  logic signed [12:0] luma_held_go;
+  logic signed [13:0] luma_held_d;
+  logic signed [12:0] luma_held_cb;
+
+  // Mirror the frame's top and bottom edges
+  // At the first pass the row above row 0 is row 1, at the pass after the
+  // last row pair the row below the last is the row above it.
+  assign ge_in = column_bottom ? column_prior_ge : column_ge;
+  assign prior_go_in = column_top ? column_go : column_prior_go;
 
   // Open the window on the raw samples
   always_ff @(posedge clk or negedge reset_n)
@@ -161,12 +191,14 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    raw_ge[0] <= column_ge;
+    raw_ge[0] <= ge_in;
     raw_ge[1] <= raw_ge[0];
-    raw_go[0] <= column_go;
-    raw_go[1] <= raw_go[0];
+    raw_prior_go[0] <= prior_go_in;
+    raw_prior_go[1] <= raw_prior_go[0];
     raw_ce <= column_ce;
-    raw_co <= column_co;
+    raw_go <= column_go;
+    raw_prior_ge <= column_prior_ge;
+    raw_prior_co <= column_prior_co;
   end
 
   // Decode the neighbour selects a cycle early, with the mirror at the line ends
@@ -177,12 +209,12 @@ module star_tetrix (
     raw_next_b <= ~column_shift & ~column_last;
   end
 
-  assign ce_near_a = raw_previous_a ? raw_ge[1] : raw_ge[0];
-  assign ce_near_b = raw_next_a ? column_ge : raw_ge[0];
-  assign co_near_a = raw_previous_b ? raw_go[1] : raw_go[0];
-  assign co_near_b = raw_next_b ? column_go : raw_go[0];
+  assign ge_near_a = raw_previous_a ? raw_ge[1] : raw_ge[0];
+  assign ge_near_b = raw_next_a ? ge_in : raw_ge[0];
+  assign prior_go_near_a = raw_previous_b ? raw_prior_go[1] : raw_prior_go[0];
+  assign prior_go_near_b = raw_next_b ? prior_go_in : raw_prior_go[0];
 
-  // Predict chroma from raw greens (step 1)
+  // Sum the raw greens around each chroma sample (step 1)
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       predict_valid <= 1'b0;
@@ -195,17 +227,15 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    predict_ce_sum <= {ce_near_a[11], ce_near_a} + {ce_near_b[11], ce_near_b};
-    predict_co_sum <= {co_near_a[11], co_near_a} + {co_near_b[11], co_near_b};
+    predict_ce_sum <= 14'(ge_near_a) + 14'(ge_near_b) + 14'(raw_prior_go[0]) + 14'(raw_go);
+    predict_co_sum <= 14'(prior_go_near_a) + 14'(prior_go_near_b) + 14'(raw_prior_ge) + 14'(raw_ge[0]);
     predict_ce <= raw_ce;
-    predict_co <= raw_co;
-    predict_ge <= raw_ge[0];
-    predict_go <= raw_go[0];
+    predict_prior_co <= raw_prior_co;
+    predict_prior_ge <= raw_prior_ge;
+    predict_prior_go <= raw_prior_go[0];
   end
 
-  assign predict_ce_total = {predict_ce_sum[12], predict_ce_sum} + {predict_go[11], predict_go, 1'b0};
-  assign predict_co_total = {predict_co_sum[12], predict_co_sum} + {predict_ge[11], predict_ge, 1'b0};
-
+  // Predict Cr of this row pair and Cb of the one before
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       chroma_valid <= 1'b0;
@@ -218,13 +248,17 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    chroma_ce <= {predict_ce[11], predict_ce} - {predict_ce_total[13], predict_ce_total[13:2]};
-    chroma_co <= {predict_co[11], predict_co} - {predict_co_total[13], predict_co_total[13:2]};
-    chroma_ge <= predict_ge;
-    chroma_go <= predict_go;
+    chroma_ce <= 13'(14'(predict_ce) - (predict_ce_sum >>> 2));
+    chroma_co <= 13'(14'(predict_prior_co) - (predict_co_sum >>> 2));
+    chroma_prior_ge <= predict_prior_ge;
+    chroma_prior_go <= predict_prior_go;
   end
 
-  // Open the window on the predicted chroma
+  assign lift_cr = chroma_ce;
+  assign lift_cb = chroma_co;
+  assign cr_in = column_bottom ? stored_prior_cr : chroma_ce;
+
+  // Open the window on the chroma of both row pairs
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       window_chroma_valid <= 1'b0;
@@ -237,24 +271,26 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    window_ce[0] <= chroma_ce;
-    window_ce[1] <= window_ce[0];
     window_co[0] <= chroma_co;
     window_co[1] <= window_co[0];
-    window_chroma_ge <= chroma_ge;
-    window_chroma_go <= chroma_go;
+    window_prior_cr[0] <= stored_prior_cr;
+    window_prior_cr[1] <= window_prior_cr[0];
+    window_cr <= cr_in;
+    window_held_cb <= column_second ? chroma_co : stored_cb;
+    window_prior_ge <= chroma_prior_ge;
+    window_prior_go <= chroma_prior_go;
     chroma_previous_a <= ~column_shift & ~chroma_first;
     chroma_next_a <= column_shift & ~chroma_last;
     chroma_previous_b <= column_shift & ~chroma_first;
     chroma_next_b <= ~column_shift & ~chroma_last;
   end
 
-  assign ge_near_a = chroma_previous_b ? window_ce[1] : window_ce[0];
-  assign ge_near_b = chroma_next_b ? chroma_ce : window_ce[0];
-  assign go_near_a = chroma_previous_a ? window_co[1] : window_co[0];
-  assign go_near_b = chroma_next_a ? chroma_co : window_co[0];
+  assign co_near_a = chroma_previous_a ? window_co[1] : window_co[0];
+  assign co_near_b = chroma_next_a ? chroma_co : window_co[0];
+  assign prior_cr_near_a = chroma_previous_b ? window_prior_cr[1] : window_prior_cr[0];
+  assign prior_cr_near_b = chroma_next_b ? stored_prior_cr : window_prior_cr[0];
 
-  // Update greens from predicted chroma (step 2)
+  // Sum the chroma around the greens of the row pair before (step 2)
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       update_valid <= 1'b0;
@@ -267,17 +303,14 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    update_ge_sum <= {ge_near_a[12], ge_near_a} + {ge_near_b[12], ge_near_b};
-    update_go_sum <= {go_near_a[12], go_near_a} + {go_near_b[12], go_near_b};
-    update_ce <= window_ce[0];
-    update_co <= window_co[0];
-    update_ge <= window_chroma_ge;
-    update_go <= window_chroma_go;
+    update_ge_sum <= 15'(prior_cr_near_a) + 15'(prior_cr_near_b) + 15'(window_held_cb) + 15'(window_co[0]);
+    update_go_sum <= 15'(co_near_a) + 15'(co_near_b) + 15'(window_prior_cr[0]) + 15'(window_cr);
+    update_prior_ge <= window_prior_ge;
+    update_prior_go <= window_prior_go;
+    update_held_cb <= window_held_cb;
   end
 
-  assign update_ge_total = {update_ge_sum[13], update_ge_sum} + {update_co[12], update_co, 1'b0};
-  assign update_go_total = {update_go_sum[13], update_go_sum} + {update_ce[12], update_ce, 1'b0};
-
+  // Update the greens of the row pair before
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       green_valid <= 1'b0;
@@ -290,13 +323,15 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    green_ge <= {update_ge[11], update_ge} + {update_ge_total[14], update_ge_total[14:3]};
-    green_go <= {update_go[11], update_go} + {update_go_total[14], update_go_total[14:3]};
-    green_ce <= update_ce;
-    green_co <= update_co;
+    green_ge <= 13'(15'(update_prior_ge) + (update_ge_sum >>> 3));
+    green_go <= 13'(15'(update_prior_go) + (update_go_sum >>> 3));
+    green_held_cb <= update_held_cb;
   end
 
-  // Open the window on the updated odd-row greens
+  assign lift_go = green_go;
+  assign held_go_in = column_second ? green_go : stored_go;
+
+  // Open the window on the odd-row greens of both row pairs
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       window_green_valid <= 1'b0;
@@ -311,18 +346,21 @@ module star_tetrix (
   always_ff @(posedge clk) begin
     window_go[0] <= green_go;
     window_go[1] <= window_go[0];
+    window_held_go[0] <= held_go_in;
+    window_held_go[1] <= window_held_go[0];
     window_green_ge <= green_ge;
-    window_green_ce <= green_ce;
-    window_green_co <= green_co;
+    window_green_held_cb <= green_held_cb;
     green_previous_b <= column_shift & ~green_first;
     green_next_b <= ~column_shift & ~green_last;
   end
 
-  assign diagonal_a = green_previous_b ? window_go[1] : window_go[0];
-  assign diagonal_b = green_next_b ? green_go : window_go[0];
-  assign diagonal_sum = {diagonal_a[12], diagonal_a} + {diagonal_b[12], diagonal_b};
+  assign go_near_a = green_previous_b ? window_go[1] : window_go[0];
+  assign go_near_b = green_next_b ? green_go : window_go[0];
+  assign held_go_near_a = green_previous_b ? window_held_go[1] : window_held_go[0];
+  assign held_go_near_b = green_next_b ? held_go_in : window_held_go[0];
+  assign diagonal_sum = 15'(go_near_a) + 15'(go_near_b) + 15'(held_go_near_a) + 15'(held_go_near_b);
 
-  // Take the green difference at the even-row green (step 3)
+  // Take the green difference of the row pair before (step 3)
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       difference_valid <= 1'b0;
@@ -335,13 +373,15 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    difference_d <= {window_green_ge[12], window_green_ge} - {diagonal_sum[13], diagonal_sum[13:1]};
-    difference_go <= window_go[0];
-    difference_ce <= window_green_ce;
-    difference_co <= window_green_co;
+    difference_d <= 14'(15'(window_green_ge) - (diagonal_sum >>> 2));
+    difference_held_go <= window_held_go[0];
+    difference_held_cb <= window_green_held_cb;
   end
 
-  // Open the window on the green difference
+  assign lift_d = difference_d;
+  assign d_in = column_beyond ? stored_d : difference_d;
+
+  // Open the window on D of both row pairs
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       window_luma_valid <= 1'b0;
@@ -354,39 +394,41 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    window_d[0] <= difference_d;
+    window_d[0] <= d_in;
     window_d[1] <= window_d[0];
-    window_luma_go <= difference_go;
-    window_luma_ce <= difference_ce;
-    window_luma_co <= difference_co;
+    window_held_d[0] <= stored_d;
+    window_held_d[1] <= window_held_d[0];
+    window_luma_held_go <= difference_held_go;
+    window_luma_held_cb <= difference_held_cb;
     luma_previous_a <= ~column_shift & ~difference_first;
     luma_next_a <= column_shift & ~difference_last;
   end
 
   assign d_near_a = luma_previous_a ? window_d[1] : window_d[0];
-  assign d_near_b = luma_next_a ? difference_d : window_d[0];
+  assign d_near_b = luma_next_a ? d_in : window_d[0];
+  assign held_d_near_a = luma_previous_a ? window_held_d[1] : window_held_d[0];
+  assign held_d_near_b = luma_next_a ? stored_d : window_held_d[0];
 
-  // Update luma at the odd-row green from the diagonal differences (step 4)
+  // Sum the diagonal D around the luma two row pairs back (step 4)
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       luma_valid <= 1'b0;
       luma_first <= 1'b0;
       luma_last <= 1'b0;
     end else begin
-      luma_valid <= window_luma_valid;
-      luma_first <= window_luma_first;
-      luma_last <= window_luma_last;
+      luma_valid <= window_luma_valid & column_emit;
+      luma_first <= window_luma_first & column_emit;
+      luma_last <= window_luma_last & column_emit;
     end
 
   always_ff @(posedge clk) begin
-    luma_sum <= {d_near_a[13], d_near_a} + {d_near_b[13], d_near_b};
-    luma_go <= window_luma_go;
-    luma_d <= window_d[0];
-    luma_ce <= window_luma_ce;
-    luma_co <= window_luma_co;
+    luma_sum <= 16'(d_near_a) + 16'(d_near_b) + 16'(held_d_near_a) + 16'(held_d_near_b);
+    luma_held_go <= window_luma_held_go;
+    luma_held_d <= window_held_d[0];
+    luma_held_cb <= window_luma_held_cb;
   end
 
-  // Send the quad
+  // Send the quad of two row pairs back
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       quad_valid <= 1'b0;
@@ -399,13 +441,13 @@ module star_tetrix (
     end
 
   always_ff @(posedge clk) begin
-    quad_y <= {luma_go[12], luma_go} + {luma_sum[14], luma_sum[14:2]};
-    quad_d <= luma_d;
-    quad_ce <= luma_ce;
-    quad_co <= luma_co;
+    quad_y <= 14'(16'(luma_held_go) + (luma_sum >>> 3));
+    quad_d <= luma_held_d;
+    quad_ce <= stored_cr;
+    quad_co <= luma_held_cb;
   end
 
   assign quad_index = column_index;
-  assign quad_frame_last = column_frame_last;
+  assign quad_frame_last = column_beyond;
 
 endmodule

@@ -85,7 +85,12 @@ module xsenc
   logic        beat_first;
   logic        beat_last;
   logic [10:0] beat_index;
-  logic        beat_frame_last;
+  logic        beat_emit;
+  logic        beat_top;
+  logic        beat_second;
+  logic        beat_bottom;
+  logic        beat_beyond;
+  logic        beat_pad;
 
   // Line window and lifting
   logic        column_valid;
@@ -93,11 +98,27 @@ module xsenc
   logic        column_last;
   logic        column_shift;
   logic [10:0] column_index;
-  logic        column_frame_last;
+  logic        column_emit;
+  logic        column_top;
+  logic        column_second;
+  logic        column_bottom;
+  logic        column_beyond;
   logic [11:0] column_ge;
   logic [11:0] column_ce;
   logic [11:0] column_go;
   logic [11:0] column_co;
+  logic [11:0] column_prior_ge;
+  logic [11:0] column_prior_go;
+  logic [11:0] column_prior_co;
+  logic [12:0] stored_prior_cr;
+  logic [12:0] stored_cb;
+  logic [12:0] stored_go;
+  logic [13:0] stored_d;
+  logic [12:0] stored_cr;
+  logic [12:0] lift_cr;
+  logic [12:0] lift_cb;
+  logic [12:0] lift_go;
+  logic [13:0] lift_d;
   logic        quad_valid;
   logic        quad_first;
   logic        quad_last;
@@ -223,7 +244,12 @@ module xsenc
     .beat_first          (beat_first),
     .beat_last           (beat_last),
     .beat_index          (beat_index),
-    .beat_frame_last     (beat_frame_last),
+    .beat_emit           (beat_emit),
+    .beat_top            (beat_top),
+    .beat_second         (beat_second),
+    .beat_bottom         (beat_bottom),
+    .beat_beyond         (beat_beyond),
+    .beat_pad            (beat_pad),
     .event_long_line     (event_long_line),
     .event_short_line    (event_short_line),
     .event_line_dropped  (event_line_dropped),
@@ -242,17 +268,38 @@ module xsenc
     .beat_first        (beat_first),
     .beat_last         (beat_last),
     .beat_index        (beat_index),
-    .beat_frame_last   (beat_frame_last),
+    .beat_emit         (beat_emit),
+    .beat_top          (beat_top),
+    .beat_second       (beat_second),
+    .beat_bottom       (beat_bottom),
+    .beat_beyond       (beat_beyond),
+    .beat_pad          (beat_pad),
     .column_valid      (column_valid),
     .column_first      (column_first),
     .column_last       (column_last),
     .column_shift      (column_shift),
     .column_index      (column_index),
-    .column_frame_last (column_frame_last),
+    .column_emit       (column_emit),
+    .column_top        (column_top),
+    .column_second     (column_second),
+    .column_bottom     (column_bottom),
+    .column_beyond     (column_beyond),
     .column_ge         (column_ge),
     .column_ce         (column_ce),
     .column_go         (column_go),
-    .column_co         (column_co)
+    .column_co         (column_co),
+    .column_prior_ge   (column_prior_ge),
+    .column_prior_go   (column_prior_go),
+    .column_prior_co   (column_prior_co),
+    .stored_prior_cr   (stored_prior_cr),
+    .stored_cb         (stored_cb),
+    .stored_go         (stored_go),
+    .stored_d          (stored_d),
+    .stored_cr         (stored_cr),
+    .lift_cr           (lift_cr),
+    .lift_cb           (lift_cb),
+    .lift_go           (lift_go),
+    .lift_d            (lift_d)
   );
 
   star_tetrix u_star_tetrix (
@@ -263,11 +310,27 @@ module xsenc
     .column_last       (column_last),
     .column_shift      (column_shift),
     .column_index      (column_index),
-    .column_frame_last (column_frame_last),
+    .column_emit       (column_emit),
+    .column_top        (column_top),
+    .column_second     (column_second),
+    .column_bottom     (column_bottom),
+    .column_beyond     (column_beyond),
     .column_ge         (column_ge),
     .column_ce         (column_ce),
     .column_go         (column_go),
     .column_co         (column_co),
+    .column_prior_ge   (column_prior_ge),
+    .column_prior_go   (column_prior_go),
+    .column_prior_co   (column_prior_co),
+    .stored_prior_cr   (stored_prior_cr),
+    .stored_cb         (stored_cb),
+    .stored_go         (stored_go),
+    .stored_d          (stored_d),
+    .stored_cr         (stored_cr),
+    .lift_cr           (lift_cr),
+    .lift_cb           (lift_cb),
+    .lift_go           (lift_go),
+    .lift_d            (lift_d),
     .quad_valid        (quad_valid),
     .quad_first        (quad_first),
     .quad_last         (quad_last),
