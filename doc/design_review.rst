@@ -543,8 +543,10 @@ R13-10 was found while the testbench was written.
      - The write enable is formed from ``aw_open``, ``w_open``,
        ``aw_taken`` and ``w_taken``, which have no asynchronous reset and
        clear on ``settings_clear``, the output of the two-flop synchronizer
-       ``u_sync_axil_reset``. The ready outputs are these flops gated with
-       the reset (microarchitecture, section Output path and registers).
+       ``u_sync_axil_reset``. ``s_axil_awready`` and ``s_axil_wready`` are
+       separate flops with the same next value as ``aw_open`` and
+       ``w_open``, cleared at once by ``axil_reset_n`` (microarchitecture,
+       section Output path and registers).
      - This review only. A zero-delay simulation cannot show the race, and
        no checker was added.
    * - R13-3

@@ -353,6 +353,7 @@ For software:
 
 For chip integration the outline, ports, pins, pin order, supply pins,
 port budgets and clock windows are intended to stay those of release 1.2.
-The LEF abstracts and pin order are compared with release 1.2's in the
-release record. The netlists, Liberty models, SPEF and GDS change, and are
+The pins (name, layer and box) and the die area were compared with release
+1.2's in the floorplan databases. The LEF files themselves were not
+compared. The netlists, Liberty models, SPEF and GDS change, and are
 handed over from ``build/xsenc/views`` and ``build/xsenc_eco/views``.

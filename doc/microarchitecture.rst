@@ -1049,8 +1049,9 @@ first, because the other units clear theirs at once.
 The write enable comes from four flops that also clear on
 ``settings_clear`` and have no asynchronous reset. ``aw_open`` and
 ``w_open`` are high for one cycle, the cycle after their valid is seen
-while no other access is in progress, and ``s_axil_awready`` and
-``s_axil_wready`` are these flops ANDed with ``axil_reset_n``. The address
+while no other access is in progress. ``s_axil_awready`` and
+``s_axil_wready`` are separate flops with the same next value as
+``aw_open`` and ``w_open``, cleared at once by ``axil_reset_n``. The address
 and data registers load when ``aw_open`` or ``w_open`` meets its valid, and
 so do ``aw_taken`` and ``w_taken``, which hold until the commit
 (``aw_taken & w_taken``). Because the pin clears none of them at once, it
