@@ -43,19 +43,20 @@ module line_window (
   output logic [13:0] stored_d,
   output logic [12:0] stored_cr,
 
-  input  logic [12:0] lift_cr,
-  input  logic [12:0] lift_cb,
+  input  logic [25:0] lift_cr_pair,
+  input  logic [25:0] lift_cb_pair,
+  input  logic [25:0] lift_prior_cr_pair,
   input  logic [12:0] lift_go,
-  input  logic [13:0] lift_d
+  input  logic [27:0] lift_d_pair
 );
 
   // Cycles count from an odd beat at the input (cycle 0). The column
-  // registers hold a quad in cycle 6, the lifting's step-1 results are in
-  // cycle 9, step 2 in 12 and step 3 in 14. The level flags of index L
+  // registers hold a quad in cycle 5, the lifting's step-1 results are in
+  // cycle 8, step 2 in 11 and step 3 in 13. The level flags of index L
   // describe the quad that is in cycle L + 1. A read issued in cycle c
-  // gives its word in cycle c + 5, and a write issued in cycle c takes the
+  // gives its word in cycle c + 4, and a write issued in cycle c takes the
   // data of that cycle.
-  localparam int LEVELS = 16;
+  localparam int LEVELS = 14;
   localparam logic [11:0] SIGN = 12'h800;
   localparam logic [63:0] EVEN_MASK = 64'h00FF_FFFF_00FF_FFFF;
   localparam logic [63:0] CO_MASK = 64'hFF00_0000_FF00_0000;
@@ -71,7 +72,7 @@ module line_window (
   logic        level_first [LEVELS];
   logic        level_last [LEVELS];
 
-  logic [23:0] odd_data [5];
+  logic [23:0] odd_data [4];
   logic [23:0] even_data;
   logic [7:0]  co_hi;
 
@@ -86,8 +87,7 @@ module line_window (
   logic [63:0] lw0_write_data;
   logic [63:0] lw0_mask;
   logic [63:0] lw0_read_data;
-  logic [63:0] lw0_transport;
-  logic [3:0]  lw0_loaded;
+  logic [2:0]  lw0_loaded;
   logic [63:0] lw0_word;
 
   logic        pair_pad;
@@ -101,26 +101,20 @@ module line_window (
   logic [8:0]  lw_read_count [1:3];
   logic [8:0]  lw_write_count [1:3];
   logic [63:0] lw_write_data [1:3];
-  logic [31:0] lw_write_held [1:3];
-  logic [31:0] lw_write_quad [1:3];
   logic [63:0] lw_read_data [1:3];
-  logic [63:0] lw_transport [1:3];
-  logic [3:0]  lw_loaded [1:3];
+  logic [2:0]  lw_loaded [1:3];
   logic [63:0] lw_word [1:3];
   logic [31:0] lw_quad [1:3];
 
-  logic [11:0] carry_go [3];
-  logic [11:0] carry_co [3];
-  logic [11:0] carry_ge [3];
-  logic [12:0] lift_cr_late;
-  logic [12:0] lift_cb_late;
-  logic [5:0]  cr_mid_write;
-  logic [13:0] lift_d_late;
-  logic [2:0]  cr_high_late [6];
-  logic [3:0]  cr_low_late [10];
+  logic [11:0] carry_go [6];
+  logic [11:0] carry_co [6];
+  logic [11:0] carry_ge [6];
+  logic [1:0]  cr_low_write;
+  logic [4:0]  cr_high_write [5];
+  logic [1:0]  cr_low_late [10];
   logic [5:0]  cr_mid_late [7];
-  logic [2:0]  cr_top_late [4];
-  logic [12:0] go_late [3];
+  logic [4:0]  cr_top_late [4];
+  logic [12:0] go_late [2];
   logic [13:0] d_late [2];
 
   // Count beats along the line
@@ -229,30 +223,28 @@ module line_window (
     .read_data  (lw0_read_data)
   );
 
-  // Carry each read one cycle toward the lifting array, then hold the word
+  // Carry each read word one cycle to the lifting array and hold it there
   // The pass writes the macro in the cycle after each read, so the read
-  // data and its transport copy are valid for one cycle only.
+  // data at the macro pins is taken in the one cycle in which it is valid.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n)
-      lw0_loaded <= 4'b0000;
+      lw0_loaded <= 3'b000;
     else
-      lw0_loaded <= {lw0_loaded[2:0], beat_valid & beat_odd & ~position[0]};
+      lw0_loaded <= {lw0_loaded[1:0], beat_valid & beat_odd & ~position[0]};
 
-  always_ff @(posedge clk) begin
-    lw0_transport <= lw0_read_data;
-    if (lw0_loaded[3])
-      lw0_word <= lw0_transport;
-  end
+  always_ff @(posedge clk)
+    if (lw0_loaded[2])
+      lw0_word <= lw0_read_data;
 
   // Delay the odd beats to the column level
   always_ff @(posedge clk) begin
     odd_data[0] <= beat_data;
-    for (int stage = 1; stage < 5; stage++)
+    for (int stage = 1; stage < 4; stage++)
       odd_data[stage] <= odd_data[stage - 1];
   end
 
   // Map the CFA phase to quad positions and remove the 2048 offset
-  assign even_data = pair_pad ? 24'h800800 : (level_odd[4] ? lw0_word[55:32] : lw0_word[23:0]);
+  assign even_data = pair_pad ? 24'h800800 : (level_odd[3] ? lw0_word[55:32] : lw0_word[23:0]);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -260,22 +252,22 @@ module line_window (
       column_first <= 1'b0;
       column_last <= 1'b0;
     end else begin
-      column_valid <= level_valid[4];
-      column_first <= level_first[4];
-      column_last <= level_last[4];
+      column_valid <= level_valid[3];
+      column_first <= level_first[3];
+      column_last <= level_last[3];
     end
 
   always_ff @(posedge clk) begin
     if (pair_shift) begin
       column_ge <= even_data[11:0] ^ SIGN;
       column_ce <= even_data[23:12] ^ SIGN;
-      column_co <= odd_data[4][11:0] ^ SIGN;
-      column_go <= odd_data[4][23:12] ^ SIGN;
+      column_co <= odd_data[3][11:0] ^ SIGN;
+      column_go <= odd_data[3][23:12] ^ SIGN;
     end else begin
       column_ce <= even_data[11:0] ^ SIGN;
       column_ge <= even_data[23:12] ^ SIGN;
-      column_go <= odd_data[4][11:0] ^ SIGN;
-      column_co <= odd_data[4][23:12] ^ SIGN;
+      column_go <= odd_data[3][11:0] ^ SIGN;
+      column_co <= odd_data[3][23:12] ^ SIGN;
     end
   end
 
@@ -286,34 +278,37 @@ module line_window (
   assign lw_read_issue[2] = level_valid[3] & ~level_odd[3];
   assign lw_read_issue[3] = level_valid[6] & ~level_odd[6];
   assign lw_write_issue[1] = (level_valid[8] & level_odd[8]) | (level_valid[9] & level_last[9] & ~level_odd[9]);
-  assign lw_write_issue[2] = (level_valid[9] & level_odd[9]) | (level_valid[10] & level_last[10] & ~level_odd[10]);
-  assign lw_write_issue[3] = (level_valid[14] & level_odd[14]) | (level_valid[15] & level_last[15] & ~level_odd[15]);
+  assign lw_write_issue[2] = (level_valid[7] & level_odd[7]) | (level_valid[8] & level_last[8] & ~level_odd[8]);
+  assign lw_write_issue[3] = (level_valid[12] & level_odd[12]) | (level_valid[13] & level_last[13] & ~level_odd[13]);
 
   // Gather the fields of each quad for the state SRAMs
+  // A write takes its word from registers that hold the quad and the one
+  // before it in the write cycle, so no write data register is needed.
   always_ff @(posedge clk) begin
     carry_go[0] <= column_go ^ SIGN;
     carry_co[0] <= column_co ^ SIGN;
     carry_ge[0] <= column_ge ^ SIGN;
-    for (int stage = 1; stage < 3; stage++) begin
+    for (int stage = 1; stage < 6; stage++) begin
       carry_go[stage] <= carry_go[stage - 1];
       carry_co[stage] <= carry_co[stage - 1];
       carry_ge[stage] <= carry_ge[stage - 1];
     end
-    lift_cr_late <= lift_cr;
-    lift_cb_late <= lift_cb;
-    cr_mid_write <= stored_prior_cr[9:4];
-    lift_d_late <= lift_d;
+    cr_low_write <= lift_prior_cr_pair[1:0];
     go_late[0] <= lift_go;
     go_late[1] <= go_late[0];
-    go_late[2] <= go_late[1];
-    cr_high_late[0] <= stored_prior_cr[12:10];
-    for (int stage = 1; stage < 6; stage++)
-      cr_high_late[stage] <= cr_high_late[stage - 1];
+    cr_high_write[0] <= lift_prior_cr_pair[12:8];
+    for (int stage = 1; stage < 5; stage++)
+      cr_high_write[stage] <= cr_high_write[stage - 1];
   end
 
-  assign lw_write_quad[1] = {stored_prior_cr[3:0], carry_co[2][3:0], carry_ge[2], carry_go[2]};
-  assign lw_write_quad[2] = {cr_mid_write, lift_cb_late, lift_cr_late};
-  assign lw_write_quad[3] = {2'b00, cr_high_late[5], lift_d_late, go_late[2]};
+  // The Cr of the row pair before is rewritten as the Cr of two row pairs
+  // back, split over the three SRAMs where bits are free.
+  assign lw_write_data[1] = {2'b00, lift_prior_cr_pair[1:0], carry_co[4][3:0], carry_ge[4], carry_go[4],
+                             2'b00, cr_low_write, carry_co[5][3:0], carry_ge[5], carry_go[5]};
+  assign lw_write_data[2] = {lift_prior_cr_pair[20:15], lift_cb_pair[25:13], lift_cr_pair[25:13],
+                             lift_prior_cr_pair[7:2], lift_cb_pair[12:0], lift_cr_pair[12:0]};
+  assign lw_write_data[3] = {cr_high_write[3], lift_d_pair[27:14], go_late[0],
+                             cr_high_write[4], lift_d_pair[13:0], go_late[1]};
 
   for (genvar k = 1; k <= 3; k++) begin : g_state
     always_ff @(posedge clk or negedge reset_n)
@@ -322,7 +317,7 @@ module line_window (
         lw_write[k] <= 1'b0;
         lw_read_count[k] <= 9'd0;
         lw_write_count[k] <= 9'd0;
-        lw_loaded[k] <= 4'b0000;
+        lw_loaded[k] <= 3'b000;
       end else begin
         lw_enable[k] <= (lw_read_issue[k] & ~pair_top) | lw_write_issue[k];
         lw_write[k] <= lw_write_issue[k];
@@ -334,20 +329,15 @@ module line_window (
           lw_write_count[k] <= 9'd0;
         else if (lw_write_issue[k])
           lw_write_count[k] <= lw_write_count[k] + 9'd1;
-        lw_loaded[k] <= {lw_loaded[k][2:0], lw_read_issue[k] & ~pair_top};
+        lw_loaded[k] <= {lw_loaded[k][1:0], lw_read_issue[k] & ~pair_top};
       end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
       lw_address[k] <= lw_write_issue[k] ? lw_write_count[k] : lw_read_count[k];
-      lw_write_held[k] <= lw_write_quad[k];
-      if (lw_write_issue[k])
-        lw_write_data[k] <= {lw_write_quad[k], lw_write_held[k]};
-    end
 
     always_ff @(posedge clk) begin
-      lw_transport[k] <= lw_read_data[k];
-      if (lw_loaded[k][3])
-        lw_word[k] <= lw_transport[k];
+      if (lw_loaded[k][2])
+        lw_word[k] <= lw_read_data[k];
     end
   end
 
@@ -382,13 +372,13 @@ module line_window (
   );
 
   // Pick each quad's half of the state words, zero on the frame's first pass
-  assign lw_quad[1] = pair_top ? 32'd0 : (level_odd[5] ? lw_word[1][63:32] : lw_word[1][31:0]);
-  assign lw_quad[2] = pair_top ? 32'd0 : (level_odd[8] ? lw_word[2][63:32] : lw_word[2][31:0]);
-  assign lw_quad[3] = pair_top ? 32'd0 : (level_odd[11] ? lw_word[3][63:32] : lw_word[3][31:0]);
+  assign lw_quad[1] = pair_top ? 32'd0 : (level_odd[4] ? lw_word[1][63:32] : lw_word[1][31:0]);
+  assign lw_quad[2] = pair_top ? 32'd0 : (level_odd[7] ? lw_word[2][63:32] : lw_word[2][31:0]);
+  assign lw_quad[3] = pair_top ? 32'd0 : (level_odd[10] ? lw_word[3][63:32] : lw_word[3][31:0]);
 
   // The raw fields of the row pair before, at the column level
   always_ff @(posedge clk)
-    co_hi_column <= pair_top ? 8'd0 : (level_odd[4] ? lw0_word[63:56] : lw0_word[31:24]);
+    co_hi_column <= pair_top ? 8'd0 : (level_odd[3] ? lw0_word[63:56] : lw0_word[31:24]);
 
   assign column_prior_go = lw_quad[1][11:0] ^ SIGN;
   assign column_prior_ge = lw_quad[1][23:12] ^ SIGN;
@@ -409,11 +399,11 @@ module line_window (
   // Assemble the Cr of two row pairs back at level 15
   always_ff @(posedge clk) begin
     for (int stage = 0; stage < 10; stage++)
-      cr_low_late[stage] <= stage == 0 ? lw_quad[1][31:28] : cr_low_late[stage - 1];
+      cr_low_late[stage] <= stage == 0 ? lw_quad[1][29:28] : cr_low_late[stage - 1];
     for (int stage = 0; stage < 7; stage++)
       cr_mid_late[stage] <= stage == 0 ? lw_quad[2][31:26] : cr_mid_late[stage - 1];
     for (int stage = 0; stage < 4; stage++)
-      cr_top_late[stage] <= stage == 0 ? lw_quad[3][29:27] : cr_top_late[stage - 1];
+      cr_top_late[stage] <= stage == 0 ? lw_quad[3][31:27] : cr_top_late[stage - 1];
   end
 
   assign stored_cr = {cr_top_late[3], cr_mid_late[6], cr_low_late[9]};

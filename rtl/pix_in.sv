@@ -93,16 +93,16 @@ module pix_in (
   logic        pass_due;
   logic        tail_active;
   logic        tail_line;
-  logic [11:0] tail_pass;
-  logic [11:0] tail_final;
-  logic [10:0] pairs_sent;
+  logic [11:0] rows_missing;
+  logic [11:0] pairs_missing;
+  logic [1:0]  tails_sent;
+  logic [1:0]  tails_last;
   logic        tail_begins;
   logic        tail_ends;
-  logic [11:0] pairs;
-  logic [11:0] received;
-  logic [11:0] final_pass;
   logic [11:0] pass_index;
-  logic [11:0] next_filler;
+  logic        tail_bottom;
+  logic        tail_beyond;
+  logic        tail_pad;
 
   // Register the pins with no logic in front, for the ECO revision
   always_ff @(posedge clk)
@@ -182,12 +182,10 @@ module pix_in (
   // the two after the last received row pair of a short frame, come out of
   // passes that carry no samples. Each follows the pass before by one
   // row-pair period, as the units behind the lifting expect.
-  assign pairs = {1'b0, fs_height[11:1]};
-  assign received = {1'b0, line_count[11:1]};
-  assign final_pass = (received + 12'd3 < pairs + 12'd1) ? received + 12'd3 : pairs + 12'd1;
+  assign rows_missing = fs_height - line_count;
   assign pass_due = pass_timer >= PASS_PERIOD - 12'd1;
   assign tail_begins = tail_active & ~emit_active & pass_due;
-  assign tail_ends = tail_line & emit_last & (tail_pass == tail_final);
+  assign tail_ends = tail_line & emit_last & (tails_sent == tails_last);
   assign frame_done = (lines_done & (line_count == 12'd0)) | tail_ends;
 
   always_ff @(posedge clk or negedge reset_n)
@@ -198,23 +196,26 @@ module pix_in (
     else if (~pass_due)
       pass_timer <= pass_timer + 12'd1;
 
+  // Count the trailing passes against the row pairs still missing
+  // With m row pairs missing, passes run up to the one after the frame's
+  // last row pair, and at most four, so min(m + 2, 4) of them.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       tail_active <= 1'b0;
       tail_line <= 1'b0;
-      tail_pass <= 12'd0;
-      tail_final <= 12'd0;
-      pairs_sent <= 11'd0;
+      pairs_missing <= 12'd0;
+      tails_sent <= 2'd0;
+      tails_last <= 2'd0;
     end else begin
       if (lines_done & (line_count != 12'd0)) begin
         tail_active <= 1'b1;
-        tail_pass <= received;
-        tail_final <= final_pass;
-        pairs_sent <= line_count[11:1];
+        pairs_missing <= {1'b0, rows_missing[11:1]};
+        tails_sent <= 2'd0;
+        tails_last <= (rows_missing[11:1] > 11'd2) ? 2'd3 : rows_missing[2:1] + 2'd1;
       end else if (tail_ends) begin
         tail_active <= 1'b0;
       end else if (tail_line & emit_last) begin
-        tail_pass <= tail_pass + 12'd1;
+        tails_sent <= tails_sent + 2'd1;
       end
 
       if (tail_begins)
@@ -223,7 +224,10 @@ module pix_in (
         tail_line <= 1'b0;
     end
 
-  assign pass_index = tail_begins ? tail_pass : {1'b0, line_count[11:1]};
+  assign tail_pad = pairs_missing > {10'd0, tails_sent};
+  assign tail_bottom = pairs_missing == {10'd0, tails_sent};
+  assign tail_beyond = pairs_missing + 12'd1 == {10'd0, tails_sent};
+  assign pass_index = {1'b0, line_count[11:1]} + (tail_begins ? {10'd0, tails_sent} : 12'd0);
 
   // Track the frame
   always_ff @(posedge clk or negedge reset_n)
@@ -305,27 +309,25 @@ module pix_in (
         beat_emit <= pass_index >= 12'd2;
         beat_top <= pass_index == 12'd0;
         beat_second <= pass_index == 12'd1;
-        beat_bottom <= tail_begins & (pass_index == pairs);
-        beat_beyond <= tail_begins & (pass_index == pairs + 12'd1);
-        beat_pad <= tail_begins & (pass_index < pairs);
+        beat_bottom <= tail_begins & tail_bottom;
+        beat_beyond <= tail_begins & tail_beyond;
+        beat_pad <= tail_begins & tail_pad;
       end
     end
 
   // Request filler precincts for a short frame
   // Two precincts after the last received row pair still carry its reach,
   // so fillers start after them, or at precinct 0 when no row came.
-  assign next_filler = tail_active ? {1'b0, pairs_sent} + 12'd2 : 12'd0;
-
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       filler_valid <= 1'b0;
       filler_first <= 11'd0;
       filler_owed <= 1'b0;
     end else begin
-      filler_valid <= frame_done & (next_filler < pairs);
+      filler_valid <= frame_done & (~tail_active | (pairs_missing > 12'd2));
       if (frame_done)
-        filler_first <= next_filler[10:0];
-      if (frame_done & (next_filler < pairs))
+        filler_first <= tail_active ? line_count[11:1] + 11'd2 : 11'd0;
+      if (frame_done & (~tail_active | (pairs_missing > 12'd2)))
         filler_owed <= 1'b1;
       else if (filler_done)
         filler_owed <= 1'b0;

@@ -28,10 +28,11 @@ module star_tetrix (
   input  logic signed [13:0] stored_d,
   input  logic signed [12:0] stored_cr,
 
-  output logic signed [12:0] lift_cr,
-  output logic signed [12:0] lift_cb,
-  output logic signed [12:0] lift_go,
-  output logic signed [13:0] lift_d,
+  output logic [25:0]        lift_cr_pair,
+  output logic [25:0]        lift_cb_pair,
+  output logic [25:0]        lift_prior_cr_pair,
+  output logic [12:0]        lift_go,
+  output logic [27:0]        lift_d_pair,
 
   output logic               quad_valid,
   output logic               quad_first,
@@ -94,7 +95,7 @@ module star_tetrix (
   logic               window_chroma_last;
   logic signed [12:0] window_co [2];
   logic signed [12:0] window_prior_cr [2];
-  logic signed [12:0] window_cr;
+  logic signed [12:0] window_cr [2];
   logic signed [12:0] window_held_cb;
   logic signed [11:0] window_prior_ge;
   logic signed [11:0] window_prior_go;
@@ -254,8 +255,6 @@ module star_tetrix (
     chroma_prior_go <= predict_prior_go;
   end
 
-  assign lift_cr = chroma_ce;
-  assign lift_cb = chroma_co;
   assign cr_in = column_bottom ? stored_prior_cr : chroma_ce;
 
   // Open the window on the chroma of both row pairs
@@ -275,7 +274,8 @@ module star_tetrix (
     window_co[1] <= window_co[0];
     window_prior_cr[0] <= stored_prior_cr;
     window_prior_cr[1] <= window_prior_cr[0];
-    window_cr <= cr_in;
+    window_cr[0] <= cr_in;
+    window_cr[1] <= window_cr[0];
     window_held_cb <= column_second ? chroma_co : stored_cb;
     window_prior_ge <= chroma_prior_ge;
     window_prior_go <= chroma_prior_go;
@@ -304,7 +304,7 @@ module star_tetrix (
 
   always_ff @(posedge clk) begin
     update_ge_sum <= 15'(prior_cr_near_a) + 15'(prior_cr_near_b) + 15'(window_held_cb) + 15'(window_co[0]);
-    update_go_sum <= 15'(co_near_a) + 15'(co_near_b) + 15'(window_prior_cr[0]) + 15'(window_cr);
+    update_go_sum <= 15'(co_near_a) + 15'(co_near_b) + 15'(window_prior_cr[0]) + 15'(window_cr[0]);
     update_prior_ge <= window_prior_ge;
     update_prior_go <= window_prior_go;
     update_held_cb <= window_held_cb;
@@ -328,7 +328,6 @@ module star_tetrix (
     green_held_cb <= update_held_cb;
   end
 
-  assign lift_go = green_go;
   assign held_go_in = column_second ? green_go : stored_go;
 
   // Open the window on the odd-row greens of both row pairs
@@ -378,7 +377,6 @@ module star_tetrix (
     difference_held_cb <= window_green_held_cb;
   end
 
-  assign lift_d = difference_d;
   assign d_in = column_beyond ? stored_d : difference_d;
 
   // Open the window on D of both row pairs
@@ -427,6 +425,15 @@ module star_tetrix (
     luma_held_d <= window_held_d[0];
     luma_held_cb <= window_luma_held_cb;
   end
+
+  // Hand the results back for the state SRAMs
+  // Each pair holds a quad and the one before it, so the line window writes
+  // a word of two quads straight from these registers.
+  assign lift_cr_pair = {window_cr[0], window_cr[1]};
+  assign lift_cb_pair = {window_co[0], window_co[1]};
+  assign lift_prior_cr_pair = {window_prior_cr[0], window_prior_cr[1]};
+  assign lift_go = window_go[1];
+  assign lift_d_pair = {window_d[0], window_d[1]};
 
   // Send the quad of two row pairs back
   always_ff @(posedge clk or negedge reset_n)

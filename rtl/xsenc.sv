@@ -115,10 +115,11 @@ module xsenc
   logic [12:0] stored_go;
   logic [13:0] stored_d;
   logic [12:0] stored_cr;
-  logic [12:0] lift_cr;
-  logic [12:0] lift_cb;
+  logic [25:0] lift_cr_pair;
+  logic [25:0] lift_cb_pair;
+  logic [25:0] lift_prior_cr_pair;
   logic [12:0] lift_go;
-  logic [13:0] lift_d;
+  logic [27:0] lift_d_pair;
   logic        quad_valid;
   logic        quad_first;
   logic        quad_last;
@@ -296,10 +297,11 @@ module xsenc
     .stored_go         (stored_go),
     .stored_d          (stored_d),
     .stored_cr         (stored_cr),
-    .lift_cr           (lift_cr),
-    .lift_cb           (lift_cb),
+    .lift_cr_pair      (lift_cr_pair),
+    .lift_cb_pair      (lift_cb_pair),
+    .lift_prior_cr_pair (lift_prior_cr_pair),
     .lift_go           (lift_go),
-    .lift_d            (lift_d)
+    .lift_d_pair       (lift_d_pair)
   );
 
   star_tetrix u_star_tetrix (
@@ -327,10 +329,11 @@ module xsenc
     .stored_go         (stored_go),
     .stored_d          (stored_d),
     .stored_cr         (stored_cr),
-    .lift_cr           (lift_cr),
-    .lift_cb           (lift_cb),
+    .lift_cr_pair      (lift_cr_pair),
+    .lift_cb_pair      (lift_cb_pair),
+    .lift_prior_cr_pair (lift_prior_cr_pair),
     .lift_go           (lift_go),
-    .lift_d            (lift_d),
+    .lift_d_pair       (lift_d_pair),
     .quad_valid        (quad_valid),
     .quad_first        (quad_first),
     .quad_last         (quad_last),
