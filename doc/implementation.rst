@@ -44,9 +44,9 @@ of 3,900.96 x 1,315.44 um became a limit of the specification. Chip
 integration holds the abstract of that outline, so the floorplan now places
 the frozen core and stops unless the cells and macros fill it to 52%
 within 1 point, the tolerance of the floorplan check. With the present RTL
-the floorplan counts 886,053 um2 of cells at scan-flop area (8,647 flops
-and 10,559 tie loads) and 1,679,083 um2 of macros, which fill 51.13% of the
-5,016,943 um2 core after scan replacement.
+the floorplan counts RUN14 um2 of cells at scan-flop area (RUN14 flops and
+RUN14 tie loads) and 1,679,083 um2 of macros, which fill RUN14% of the
+5,016,943 um2 core after scan replacement (runs, RUN14).
 
 The macro sizes come from the kit's LEF files:
 
@@ -214,7 +214,7 @@ slew at every clock pin stays under 150 ps at the typical corner.
 clock                   root            sinks                            levels  insertion at slow
 ======================  ==============  ===============================  ======  ==================
 ``core_clk``            south window    8,862 flops,                     5       about 2.2 ns
-                                        12 macro clock pins
+                                        14 macro clock pins
 ``axil_clk``            north window    343 flops of ``axil_regs``       3       ``core_clk``
                                         and its reset synchronizer               less 0.4 ns
 ``link_clk``            east edge       327 flops of the FIFO read       3       about 1.0 ns
@@ -253,11 +253,9 @@ leaves about 0.7 ns under the 3.0 ns limit after the late derate. If the
 built tree comes out longer, the trunk buffers are upsized first, because
 the cluster levels are already at the fanout limit.
 
-The ``core_clk`` sinks include 12 macro clock pins: ``A_CLK`` of ``u_lw0``,
-``u_lw1`` and the four precinct buffer SRAMs, ``A_CLK`` and ``B_CLK`` of
-both histograms, and ``A_CLK`` of both FIFO banks. The clock pins of the
-idle ``u_lw2`` and ``u_lw3`` are sinks too, clustered with the registers
-(section Idle macros).
+The ``core_clk`` sinks include 14 macro clock pins: ``A_CLK`` of the four
+line SRAMs and the four precinct buffer SRAMs, ``A_CLK`` and ``B_CLK`` of
+both histograms, and ``A_CLK`` of both FIFO banks.
 
 ``axil_clk``
 ~~~~~~~~~~~~
@@ -1103,34 +1101,6 @@ The nets of the tree builder itself are typed ``CLOCK`` by the tool. Two
 items of the clock tree check hold the database to this (section Clock
 tree check).
 
-Idle macros
-~~~~~~~~~~~
-
-``u_lw2`` and ``u_lw3`` hold no data (microarchitecture, section Line
-window and lifting). Their enables, addresses and write data are tied low,
-and their wrapper keeps the macro through synthesis, so the netlist has
-all 12 macros and the floorplan places them as planned. Their ports have no
-read or write flop, so every pass that looks for a port's flops would stop
-or fail on them. ``idle_macros`` in ``flow/config.tcl`` names the two
-macros, and the passes below treat them by name:
-
-==============================  =======================================  ===============================================
-pass                            script                                   with an idle macro
-==============================  =======================================  ===============================================
-SRAM clock ports (tree stage)   ``flow/cts.tcl``                         leaves the pin on its net, so the tree
-                                                                         builder clusters it with the registers, and
-                                                                         places no port buffer
-SRAM read report (tree, route   ``flow/corners.tcl``                     lists the macro as idle instead of a slack
-and final stages)               (``report_sram_reads``)
-clock tree check, SRAM ports    ``scripts/check_clock_tree.tcl``         passes the port when it has no read or write
-                                                                         flop, and fails it when it has some
-clock breakdown                 ``scripts/clock_breakdown.tcl``          prints the port's clock and arrival as idle
-==============================  =======================================  ===============================================
-
-The placement reports list both macros as having no timed path. Their
-clock pins count in each insertion and skew figure of ``core_clk``, as
-every other sink does.
-
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1140,8 +1110,12 @@ port budgets count from the mean clock arrival of the built tree. Then
 hold with a margin of 0.1 ns, both at the two corners. The hold margin
 covers the change from placement to routed parasitics. The macros'
 address, data and mask inputs need about 1 ns of hold at the slow corner,
-and they take most of the hold buffers. Hold repair added 953 buffers in
-the run below, against about 1,000 planned for the SRAM inputs.
+and they take most of the hold buffers. All 12 macros are in use, and the
+inputs of the four line SRAMs are repaired like those of the others. The
+write mask of ``u_lw0`` comes from a flop as its address and data do, and
+the other single-port macros have their mask tied high. Hold repair added
+953 buffers in the run below, against about 1,000 planned for the SRAM
+inputs.
 
 The macros' Liberty limits input slew to 0.595 ns at the slow corner, and
 the repairs see that limit. Hold repair, though, leaves the last buffer of
@@ -1239,8 +1213,8 @@ insertion                the latest sink of each clock arrives within 3.0 ns
 skew                     the latest and earliest sinks of each clock,
                          macro clock pins included, are within 0.6 ns
 SRAM ports               every macro clock pin with a clock arrives at most
-                         0.10 ns after the earliest of its flops, and an
-                         idle macro's has no flop
+                         0.10 ns after the earliest of its read or write
+                         flops, and fails when it has none
 =======================  ===================================================
 
 Each skew line also names the trees' target of 0.54 ns at slow, 10% under

@@ -10,7 +10,7 @@ revision, which differ at the boundary only in where the stream pins stand
 and in two port budgets. You pick the one that matches the chip's
 floorplan.
 
-These notes are of release 1.3 (section Release 1.3).
+These notes are of release 1.4 (section Release 1.4).
 
 The outline and pin positions below are those of the placed and routed
 block. The views of both revisions are built by ``make signoff``, or by
@@ -186,10 +186,9 @@ The specification's 3% static IR drop per rail is split between the chip
 and the block, because their drops add. The block keeps its own drop
 within 1.0% of the supply, measured from those landing points. Your grid
 must hold every landing point within the remaining 2.0%, at the block's
-power. The sign-off of release 1.3 measured 61.86 mW for the block in the
-sustained workload at the slow corner, and a worst drop of 0.104% inside
-it (runs, Release 1.3 run). The ECO revision read 61.88 mW and the same
-drop.
+power. The sign-off of release 1.4 measured RUN14 mW for the block in the
+sustained workload at the slow corner, and a worst drop of RUN14% inside
+it (runs, RUN14). The ECO revision read RUN14 mW and RUN14% of drop.
 
 Fill
 ----
@@ -326,34 +325,76 @@ functional SDC, ``eco/xsenc_eco_func.sdc``, is the base's sign-off reading
 with the two revised budgets, and is read and written the same way.
 
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 ships ``xsenc`` and ``xsenc_eco``, both rebuilt from one RTL.
-The end-of-frame interrupt, which release 1.2 shipped in two levels of its
-own (``xsenc_frame_done`` and ``xsenc_eco_frame_done``), is part of both,
-and those two levels are no longer built.
+Release 1.4 is built from commit COMMIT14 and ships ``xsenc`` and
+``xsenc_eco``, both rebuilt from one RTL. It changes the colour transform
+to the standard's full Star-Tetrix.
 
 For software:
 
-* ``ID`` reads ``0x58530102``.
-* The codestream follows the standard's in-line Star-Tetrix colour
-  transform. ``CTS`` carries ``03 00``, ``CRG`` gives the positions of the
-  CFA pattern set in ``FORMAT``, the components are in the order Y, Cb, Cr
-  and D, and ``PIH`` gives the size of the quad grid (Wf = ``WIDTH`` / 2,
-  Hf = ``HEIGHT`` / 2), so a decoder that follows the standard's Annex F
-  inverts the transform. A stream of an earlier release decodes correctly
-  only with the decoder of that release's reference model
+* ``ID`` reads ``0x58530102``, as in release 1.3. The picture header's
+  ``CTS`` tells the two apart: it carries ``00 00`` in release 1.4 and
+  ``03 00`` in release 1.3.
+* The codestream follows the standard's Star-Tetrix colour transform over
+  the full vertical extent of the frame (Cf = 0). ``CRG``, the component
+  order Y, Cb, Cr and D, and the quad grid in ``PIH`` (Wf = ``WIDTH`` / 2,
+  Hf = ``HEIGHT`` / 2) are as in release 1.3. A decoder that follows
+  ISO/IEC 21122-1, Annex F, inverts the transform. It must invert the whole
+  frame, because the rows of a precinct depend on the precinct above and
+  the two below. A stream of an earlier release decodes correctly only
+  with the decoder of that release's reference model
   (``model/xsenc_model.py``).
+* Between frames ``pix_fval`` must stay low for at least 4,410 core cycles
+  after a complete frame. After a short frame the minimum is
+  8,810 + ``WIDTH`` / 2 core cycles, and after a complete frame of
+  ``HEIGHT`` 2 it is 8,000. A frame that starts earlier can be skipped
+  with ``STATUS.FRAME_SKIPPED``, or after a frame of ``HEIGHT`` 2 change
+  the settings with which that frame is coded. The 45 blanking lines of
+  the 1080p100 raster (49,500 core cycles) leave ample room. The
+  specification, section Throughput and blanking, gives the reasons.
+* Precinct ``k`` is formed once the odd row of row pair ``k + 2`` has
+  arrived, so every precinct reaches the stream two row-pair periods
+  (4,400 core cycles at 1080p100) later than in release 1.3. The last two
+  precincts of a frame are formed in the vertical blanking, and
+  ``STATUS.FRAME_DONE`` comes about 7,900 core cycles after the last line
+  of a complete frame.
 * ``STATUS`` bit 8 is ``FRAME_DONE`` and ``IRQEN`` bit 8 enables it onto
-  ``irq``, as in the frame-done levels of release 1.2. You can reload
-  ``BUDGET`` and the band gains on this interrupt instead of polling
-  ``STATE.IN_FRAME`` or ``FRAMES``. The interface description, section
-  Frame done, gives the outcome for each kind of frame and each reset.
+  ``irq``, as in release 1.3. You can reload ``BUDGET`` and the band gains
+  on this interrupt instead of polling ``STATE.IN_FRAME`` or ``FRAMES``.
+  The interface description, section Frame done, gives the outcome for
+  each kind of frame and each reset.
 
 For chip integration the outline, ports, pins, pin order, supply pins,
-port budgets and clock windows are intended to stay those of release 1.2.
+port budgets and clock windows are intended to stay those of release 1.3,
+because the floorplan and pin scripts are unchanged. The comparison of the
+pins (name, layer and box) and the die area with release 1.3's is in
+RUN14. The netlists, Liberty models, SPEF, GDS and LEF change, and are
+handed over from ``build/xsenc/views`` and ``build/xsenc_eco/views``.
+
+
+Release 1.3
+-----------
+
+Release 1.3 shipped ``xsenc`` and ``xsenc_eco``, both rebuilt from one
+RTL. The end-of-frame interrupt, which release 1.2 shipped in two levels of
+its own (``xsenc_frame_done`` and ``xsenc_eco_frame_done``), became part of
+both, and those two levels were no longer built.
+
+For software, release 1.3 brought these changes:
+
+* ``ID`` read ``0x58530102``.
+* The codestream followed the standard's in-line Star-Tetrix colour
+  transform, with ``CTS`` carrying ``03 00``. ``CRG`` gave the positions of
+  the CFA pattern set in ``FORMAT``, the components came in the order Y,
+  Cb, Cr and D, and ``PIH`` gave the size of the quad grid, so a decoder
+  that follows the standard's Annex F inverted the transform.
+* ``STATUS`` bit 8 became ``FRAME_DONE``, with ``IRQEN`` bit 8 enabling it
+  onto ``irq``, as in the frame-done levels of release 1.2.
+
+For chip integration the outline, ports, pins, pin order, supply pins,
+port budgets and clock windows were intended to stay those of release 1.2.
 The pins (name, layer and box) and the die area were compared with release
 1.2's in the floorplan databases. The LEF files themselves were not
-compared. The netlists, Liberty models, SPEF and GDS change, and are
-handed over from ``build/xsenc/views`` and ``build/xsenc_eco/views``.
+compared. The netlists, Liberty models, SPEF and GDS changed.

@@ -8,18 +8,22 @@ free, that is said.
 
 The block ships at two levels, ``xsenc`` and its pin revision
 ``xsenc_eco``, with the same ports and registers. Software tells the
-releases apart by ``ID``:
+releases apart by ``ID``, except releases 1.4 and 1.3, which share it and
+differ in the colour transform. Their streams tell them apart by the CTS
+marker of the picture header, which carries Cf = 0 (full Star-Tetrix) in
+release 1.4 and Cf = 3 (in-line Star-Tetrix) in release 1.3.
 
 ==========  ==========================================  =================  ==============
 release     levels                                      STATUS bit 8       ID
 ==========  ==========================================  =================  ==============
+1.4         ``xsenc``, ``xsenc_eco``                    ``FRAME_DONE``     ``0x58530102``
 1.3         ``xsenc``, ``xsenc_eco``                    ``FRAME_DONE``     ``0x58530102``
 1.2         ``xsenc_frame_done``,                       ``FRAME_DONE``     ``0x58530101``
             ``xsenc_eco_frame_done``
 up to 1.2   ``xsenc``, ``xsenc_eco``                    reserved, reads 0  ``0x58530100``
 ==========  ==========================================  =================  ==============
 
-This description is of release 1.3.
+This description is of release 1.4.
 
 
 Ports
@@ -181,10 +185,14 @@ finishes the frame's last precinct. That is the cycle in which the coder
 leaves that precinct, whether it coded it, dropped it or coded it as
 filler. The coder has then handed the precinct's last word, with ``EOC``,
 to the packer, and up to the whole FIFO of the frame's words can still be
-waiting for the stream. The event reaches STATUS within four ``axil_clk``
-cycles, as the other events do, and raises ``irq`` while ``IRQEN`` bit 8 is
-set. Set wins over a clearing write in the same cycle. The outcome for
-each kind of frame is below.
+waiting for the stream. The last precinct of a complete frame leaves the
+colour transform in the frame's second trailing pass, which starts 4,400
+core cycles after the frame's last line (specification, section
+Throughput and blanking). The coder finishes it within 4,400 core cycles
+after that pass starts, in about 3,500 at ``WIDTH`` 1,920. The event
+reaches STATUS within four ``axil_clk`` cycles, as the other events do,
+and raises ``irq`` while ``IRQEN`` bit 8 is set. Set wins over a clearing
+write in the same cycle. The outcome for each kind of frame is below.
 
 =============================  ===================================================
 frame                          FRAME_DONE
@@ -214,13 +222,37 @@ STATE bits
 bit    name        meaning
 =====  ==========  ===========================================================
 0      IN_FRAME    an accepted frame is being received or completed (its
-                   padding and pad line). A skipped frame does not set it.
+                   padding, its pad line and its trailing passes). A
+                   skipped frame does not set it.
 1      FILLER      filler precincts of a short frame are still owed
 2      CLEARING    a histogram is being cleared, after core reset and after
                    the allocation of each precinct, which takes part of every
                    row-pair period while frames are coded
 3      LINK_RESET  the output path is being cleared after a reset
 =====  ==========  ===========================================================
+
+
+Samples
+-------
+
+The samples and the frame size rules are given in the specification,
+sections Samples and frames and Throughput and blanking. A rising edge of
+``pix_fval`` starts a frame only while ``STATE.IN_FRAME`` is 0, besides
+the other conditions of the specification's Frame acceptance, and a frame
+that starts while it is 1 is skipped whole with ``STATUS.FRAME_SKIPPED``.
+``IN_FRAME`` stays 1 after ``pix_fval`` falls until the frame's trailing
+passes have been sent. A vertical blanking at least as long as the
+specification's minimum therefore never skips a frame for this reason.
+
+Precinct ``k`` is formed from sensor rows up to ``2k + 5``, so its segment
+follows the odd row of row pair ``k + 2`` (sensor row ``2k + 5``). Its
+quads leave the colour transform from 20 core cycles after the first
+sample of that row is at the pins. At ``WIDTH`` 1,920 the coder starts the
+segment about 1,930 core cycles after that sample (microarchitecture,
+section Schedule of one precinct), and the segment leaves ``m_axis`` as
+soon as the words ahead of it in the FIFO have been taken. The last two
+precincts of a complete frame come from its trailing passes, 2,200 and
+4,400 core cycles after the first sample of its last line.
 
 
 Stream

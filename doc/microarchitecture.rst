@@ -17,8 +17,8 @@ module               contents
 ``xsenc``            top: ports, reset synchronizers, unit instances
 ``xsenc_pkg``        band geometry functions shared by the units
 ``pix_in``           input registers, line and frame tracking, padding
-``line_window``      even row in ``u_lw0`` and ``u_lw1``, idle ``u_lw2``
-                     and ``u_lw3``, quad columns
+``line_window``      ``u_lw0`` to ``u_lw3``, pass schedule, quad columns
+                     and stored fields
 ``star_tetrix``      the four lifting steps
 ``dwt53``            five-level 5/3 lifting of the four components
 ``cg_gather``        code groups, GCLI, bank writes, histogram increments
@@ -33,10 +33,9 @@ module               contents
                      packet-end queue, reset handshake
 ``link_tx``          AXI4-Stream output slice in ``link_clk``
 ``axil_regs``        AXI4-Lite slave, registers, frame settings
-``sram_1p_512x48``,  SRAM wrappers; read data is registered at the macro
-``sram_1p_512x64``,  pins, so data returns two cycles after the cycle in
-``sram_2p_512x16``,  which the address register is loaded
-``sram_2p_512x32``
+``sram_1p_512x64``,  SRAM wrappers; read data is registered at the macro
+``sram_2p_512x16``,  pins, so data returns two cycles after the cycle in
+``sram_2p_512x32``   which the address register is loaded
 ``sync_bit``         two-flop synchronizer
 ``reset_sync``       reset synchronizer (asserts asynchronously)
 ``clock_gate``       clock gate, open in scan shift
@@ -68,7 +67,10 @@ settings, and loads it when ``pix_in`` pulses ``frame_accept``. Its budget
 is already raised to ``BMIN(WIDTH)``. Every unit copies the frame settings
 into its own registers when it starts precinct 0 of a frame. The minimum
 vertical blanking keeps the frame settings unchanged until the last unit
-has started precinct 0.
+has started precinct 0. That rule sets the minimum after a frame of
+``HEIGHT`` 2, whose only precinct leaves the colour transform in the
+second trailing pass and reaches ``bp_coder`` only after its allocation
+(see `Schedule of one precinct`_).
 
 =================  =====  ============================================
 signal             width  meaning
@@ -102,30 +104,43 @@ Interfaces between the units
 ``pix_in`` to ``line_window``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One beat per cycle, ``W / 2`` consecutive beats per line.
+One beat per cycle, ``W / 2`` consecutive beats per line. Each odd row and
+each trailing pass is one pass of the colour transform, and pass ``t`` is
+the pass of row pair ``t``. The pass fields (``beat_index`` to
+``beat_pad``) are loaded with the first beat of every line and held until
+the next, and ``line_window`` takes them with the first odd beat.
 
-===================  =====  ============================================
+===================  =====  ====================================================
 signal               width  meaning
-===================  =====  ============================================
+===================  =====  ====================================================
 ``beat_valid``       1      a beat
 ``beat_data``        24     two raw samples, pad beats ``0x800800``
-``beat_odd``         1      the beat is on the odd row of the row pair
+``beat_odd``         1      the beat is on the odd row or in a trailing pass
 ``beat_first``       1      first beat of the line
 ``beat_last``        1      last beat of the line
-``beat_index``       11     precinct index of the row pair
-``beat_frame_last``  1      the row pair is the last of the frame
-===================  =====  ============================================
+``beat_index``       11     precinct index of the pass's output, ``t - 2``
+``beat_emit``        1      the pass sends quads (``t`` of 2 or more)
+``beat_top``         1      pass 0
+``beat_second``      1      pass 1
+``beat_bottom``      1      trailing pass ``P``, below the frame's last row pair
+``beat_beyond``      1      trailing pass ``P + 1``, which sends the last
+                            precinct
+``beat_pad``         1      trailing pass before ``P`` in a short frame, whose
+                            even row is taken as 2048
+===================  =====  ====================================================
 
 ``pix_in`` also drives ``frame_accept`` (one pulse per accepted frame) and,
 for a short frame, ``filler_valid`` with ``filler_first[10:0]``: the first
-precinct index that is a filler. ``filler_owed`` is high from then until
+precinct index that is a filler, ``F + 2`` with ``F`` row pairs received,
+or 0 when no row was received. ``filler_owed`` is high from then until
 ``bp_coder`` pulses ``filler_done``.
 
 ``star_tetrix`` to ``dwt53``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One quad per cycle, ``NQ`` consecutive quads per row pair, during or
-shortly after the odd row.
+One quad per cycle, ``NQ`` consecutive quads per pass that sends quads,
+16 cycles behind its odd beats. The pass of row pair ``t`` sends precinct
+``t - 2``.
 
 ===================  =====  ============================================
 signal               width  meaning
@@ -138,7 +153,8 @@ signal               width  meaning
 ``quad_ce``          13     Cr, component 2, signed
 ``quad_d``           14     D, component 3, signed
 ``quad_index``       11     precinct index (valid with ``quad_first``)
-``quad_frame_last``  1      last precinct of the frame (with ``quad_first``)
+``quad_frame_last``  1      last precinct of the frame, sent by the trailing
+                            pass ``P + 1`` (with ``quad_first``)
 ===================  =====  ============================================
 
 ``cg_gather`` to ``rate_alloc``
@@ -269,15 +285,11 @@ rest of the line is ignored, and if it ends earlier, pad beats
 (``0x800800``) continue without a gap up to ``W / 2``. The line count
 rises on the last beat of each line. When ``pix_fval`` falls with an odd
 line count, a pad line follows as soon as the padding of the last line is
-done. When every beat of the frame has been sent, ``pix_in`` clears the
-line count and, if fewer than ``HEIGHT`` rows were sent, pulses
-``filler_valid`` with ``filler_first`` set to the number of row pairs
-sent and raises ``filler_owed``.
+done.
 
 Two lines may follow each other in the beat stream with no idle cycle, when
 a sensor line starts in the cycle after the last pad beat of the one
-before. ``in_frame`` is high from the accepted rising edge until the last
-beat of the frame.
+before.
 
 =======================  ===============================================================================
 event                    pulses
@@ -290,127 +302,275 @@ event                    pulses
 ``event_frame_skipped``  for each rising edge of ``pix_fval`` that is not accepted
 =======================  ===============================================================================
 
+Trailing passes
+~~~~~~~~~~~~~~~
+
+The colour transform sends precinct ``t - 2`` in pass ``t``, so the
+precincts of the last two row pairs received come out of passes that carry
+no samples, and in a short frame so do the two after them. A pass timer
+restarts with the first beat of every odd row and of every trailing pass,
+and holds once it has counted 2,200 cycles. Once ``pix_fval`` has fallen and
+every line of the frame has been sent, its pad line included, ``pix_in``
+sends the trailing passes. Each is a line of ``W / 2`` pad beats marked odd,
+and it starts when the timer has reached 2,200 cycles after the first beat
+of the odd row or trailing pass before it. With ``F`` row pairs sent, passes
+``F`` to ``min(F + 3, P + 1)`` run, up to four, so a complete frame takes
+two. Their spacing keeps the row-pair period that the units behind the
+lifting expect.
+
+``in_frame`` is high from the accepted rising edge until the last beat of
+the last trailing pass. At that beat, or as soon as the frame ends when no
+line was taken, ``pix_in`` clears the line count. If ``F + 2`` (0 when no
+line was taken) lies below ``P``, it then pulses ``filler_valid`` with
+that index in ``filler_first`` and raises ``filler_owed``.
+
 
 Line window and lifting
 -----------------------
 
-No step of the colour transform reads another row pair, so ``line_window``
-only has to hold the even row of a pair until its odd row arrives. It then
-hands ``star_tetrix`` one quad per cycle while the odd row streams in, and
-``star_tetrix`` runs the four steps of the specification as a pipeline
-that advances every cycle.
+The colour transform reaches two row pairs down (specification, section
+Reach), so the lifting of a row pair cannot finish while its odd row
+arrives. ``line_window`` and ``star_tetrix`` therefore work in passes, one
+per odd row or trailing pass. The pass of row pair ``m`` reads the even row
+of ``m`` from ``u_lw0`` and the odd row from the beat stream, one quad per
+cycle, together with the stored fields of row pairs ``m - 1`` and
+``m - 2``. It runs the four steps of the specification as a pipeline that
+advances every cycle, and each step completes the row pair that it can:
+
+====  =================================  =====================================
+step  result of the pass of ``m``        vertical neighbours read
+====  =================================  =====================================
+1     Cr of ``m``, Cb of ``m - 1``       raw greens of ``m - 1`` and ``m``
+2     Ge and Go of ``m - 1``             chroma of ``m - 2``, ``m - 1``, ``m``
+3     D of ``m - 1``                     Go of ``m - 2`` and ``m - 1``
+4     Y of ``m - 2``                     D of ``m - 2`` and ``m - 1``
+====  =================================  =====================================
+
+The quads of the pass therefore carry precinct ``m - 2``. The pass writes
+back what the next pass needs, so each state word is read and rewritten
+once per pass.
 
 Memory organisation
 ~~~~~~~~~~~~~~~~~~~
 
-The even row is stored raw, and the odd row is taken from the beat stream
-as it arrives.
+All four SRAMs are used over their full 64 bits. A word holds two quads,
+quad ``2w`` in bits 31:0 and quad ``2w + 1`` in bits 63:32, and each quad
+takes 126 of its 128 bits. The fields are named as the pass of row pair
+``m`` reads them, and that pass writes each one for the pass after it.
 
-============  ======================  ===============================  ================================
-instance      holds                   word ``m``                       accesses per row pair
-============  ======================  ===============================  ================================
-``u_lw0``,    even row, alternating   beats ``2m`` (bits 23:0) and     one write every two even beats,
-``u_lw1``     by row pair             ``2m + 1`` (47:24), as received  one read every two odd beats
-``u_lw2``,    nothing                 not written                      none
-``u_lw3``
-============  ======================  ===============================  ================================
+=========  =====  ====================================================
+SRAM       bits   field of each quad
+=========  =====  ====================================================
+``u_lw0``  23:0   even beat of ``m`` as received (two raw samples)
+           31:24  bits 11:4 of the raw ``Co`` of ``m - 1``
+``u_lw1``  11:0   raw ``Go`` of ``m - 1``
+           23:12  raw ``Ge`` of ``m - 1``
+           27:24  bits 3:0 of the raw ``Co`` of ``m - 1``
+           29:28  bits 1:0 of Cr of ``m - 2``
+           31:30  zero
+``u_lw2``  12:0   Cr of ``m - 1`` (step 1)
+           25:13  Cb of ``m - 2``
+           31:26  bits 7:2 of Cr of ``m - 2``
+``u_lw3``  12:0   ``Go`` of ``m - 2`` after step 2
+           26:13  D of ``m - 2``
+           31:27  bits 12:8 of Cr of ``m - 2``
+=========  =====  ====================================================
 
-A full 2,048-sample even row fills one SRAM exactly (512 words of four
-12-bit samples). The odd row's reads run ahead of its quads, so one SRAM
-would also fit when the next even row follows with no gap, with only two
-cycles between the last read and the first write. Alternating the even row
-between ``u_lw0`` and ``u_lw1`` by row pair keeps the schedule independent
-of that margin. The bank changes on the last odd beat of each row pair.
+``u_lw0`` is written twice per row pair, with the write mask that
+``sram_1p_512x64`` passes to the macro's ``A_BM``. The even row writes the
+even beats, one word per two beats, with mask ``0x00FFFFFF`` in each quad.
+The pass writes the ``Co`` bits of its own odd row with mask ``0xFF000000``
+in the cycle after it reads the word, so neither write overwrites the
+other's fields. ``u_lw1`` to ``u_lw3`` are written whole by the pass, and
+``precinct_buffer`` ties the mask of its SRAMs to all ones.
 
-``u_lw2`` and ``u_lw3`` have their enable, write enable, address and write
-data tied low and their read data left open. Their clock input is
-``core_clk``, as for ``u_lw0`` and ``u_lw1``. They stay in the design
-because the outline is frozen and was sized with all 12 macros, and the
-floorplan, the power grid and the floorplan check place and check 12. The
-wrapper ``sram_1p_512x48`` marks its macro with ``keep``, because synthesis
-removes a macro whose read data nothing uses.
-
-Nothing is read before it has been written in the same frame, so the
-random contents after power-up or scan shift never reach a quad. The odd
-row reads only the even row of its own pair, which is complete by then.
+126 bits per quad is the least state that this schedule needs: the even
+row (24 bits), the raw ``Ge``, ``Go`` and ``Co`` of the row pair before
+(36), Cr of the two row pairs before (26), and Cb, the lifted ``Go`` and D
+of the row pair two back (40). At ``W`` = 2,048 the 1,024 quads need 63
+bits in each word of four 512-word SRAMs, so an organisation in 48-bit
+words cannot hold them. The kit has no single-port 512x48 macro, and the
+line window uses all 64 bits of the 512x64. The fields of Cr of ``m - 2``
+are split over the bits that the other fields leave free.
 
 Access schedule
 ~~~~~~~~~~~~~~~
 
-Let the first odd beat of a row pair be at the ``line_window`` input in
-cycle ``t0``, so beat ``j`` is there in cycle ``t0 + j``. For even ``j``
-the beat loads the address register with word ``j / 2`` of the pair's bank.
-The wrapper returns the data two cycles later, a transport register carries
-it toward the lifting array for one full cycle, and the column register
-holds quad ``j`` in cycle ``t0 + j + 5``. The odd beats are delayed through
-four registers to meet it there, and the upper half of each even word is
-held for the odd quad that follows.
+A read issued in cycle ``c`` loads the address register in front of the
+macro on the edge that ends ``c``. The word is taken by the wrapper's
+capture flop at the macro pins and gets one full cycle of transport to a
+word register at the lifting array, where it is in cycle ``c + 4``. The
+pass writes an SRAM in the cycle after each read, so the capture flop
+holds a word for one cycle only. The word register loads once per word
+and keeps it for both of its quads.
+
+A write issued in cycle ``c`` writes in cycle ``c + 1`` the word that
+registers hold in that cycle. ``u_lw0``'s even row and ``Co`` bits have a
+write data register of their own. The words of ``u_lw1`` to ``u_lw3`` are
+taken straight from registers of the pipeline that hold quad ``2w + 1``
+and quad ``2w`` in the write cycle: the line window's carry registers of
+the raw fields, and the window registers of ``star_tetrix``, which hold
+each quad and the one before it. No further write data register is
+needed.
+
+Each state SRAM is read in the cycle in which its first field is needed
+and written when its last field is ready. Its reads and writes fall in
+cycles of opposite parity, one word per two quads, so each SRAM takes one
+access per cycle during the pass and its single port suffices. With the
+odd beat of quad ``2w`` at the ``line_window`` input in cycle 0 and the
+column register holding a quad ``T`` = 5 cycles after its beat:
+
+=========  ===========  ============  ====================================
+SRAM       read issued  write issued  fields used and written
+=========  ===========  ============  ====================================
+``u_lw0``  0            1             even row at ``T``, ``Co`` bits of
+                                      both quads from their beats
+``u_lw1``  1            10            used at ``T``, written at ``T + 5``
+                                      of quad ``2w + 1``
+``u_lw2``  4            9             used at ``T + 3``, written at
+                                      ``T + 4`` of quad ``2w + 1``
+``u_lw3``  7            14            used at ``T + 6`` and ``T + 8``,
+                                      written at ``T + 9`` of quad
+                                      ``2w + 1``
+=========  ===========  ============  ====================================
+
+When a line ends on quad ``2w`` with no second quad in its word, each write
+comes at the same cycle, with the fields of quad ``2w`` in the low half.
+
+Frame edges
+~~~~~~~~~~~
+
+The first pass of a frame (row pair 0) reads none of the state SRAMs and
+takes their fields and the ``Co`` bits of ``u_lw0`` as zero, and
+``star_tetrix`` takes the row pair above from the current one. Nothing is
+therefore read before it has been written in the same frame, so the random
+contents after power-up or scan shift never reach a quad. The pass flags
+select the mirrors of the specification at the top and bottom rows, and
+the padding of a short frame:
+
+==================  =================  =============================================
+pass                flag               effect
+==================  =================  =============================================
+0                   ``column_top``     state fields taken as zero, raw ``Go`` of
+                                       ``m - 1`` is that of ``m``
+1                   ``column_second``  Cb and lifted ``Go`` of ``m - 2`` are those
+                                       of ``m - 1`` from the same pass
+``F`` to ``P - 1``  ``beat_pad``       even row taken as ``0x800800`` instead of
+                                       read
+``P``               ``column_bottom``  raw ``Ge`` and Cr of ``m`` are those of
+                                       ``m - 1``
+``P + 1``           ``column_beyond``  D of ``m - 1`` is that of ``m - 2``
+==================  =================  =============================================
 
 Lifting pipeline
 ~~~~~~~~~~~~~~~~
 
 Each step reads its horizontal neighbours at quad offsets -1, 0 and +1 of
 the values that the step before produced. Every step therefore opens a
-window of three registers on its input stream (the quad at the centre, the
-one before, and the incoming one as the quad after) and computes the quad
-at the centre. The neighbour selects of each window are decoded in the
-cycle before from ``column_shift`` and the first and last flags. At quad 0
-the select takes the centre in place of quad -1, and at quad ``NQ - 1`` in
-place of quad ``NQ``, which is the whole-sample symmetric line end.
+window of three registers on each of its input streams (the quad at the
+centre, the one before, and the incoming one as the quad after) and
+computes the quad at the centre. The neighbour selects of each window are
+decoded in the cycle before from ``column_shift`` and the first and last
+flags. At quad 0 the select takes the centre in place of quad -1, and at
+quad ``NQ - 1`` in place of quad ``NQ``, which is the whole-sample
+symmetric line end. Every step forms a four-term sum:
 
-A vertical neighbour is always the other row of the same quad, read once
-for the sample above and once for the sample below. Steps 1 and 2 therefore
-add twice that sample to the sum of the two horizontal neighbours. In steps
-3 and 4 each of the two diagonal neighbours counts twice, so their sum is
-divided by 2 and by 4 instead of by 4 and by 8.
+====  ================  =====================  ====================================
+step  sample            left and right         up and down, or diagonals
+====  ================  =====================  ====================================
+1     Ce of ``m``       raw Ge of ``m``        raw Go of ``m - 1`` and ``m``
+1     Co of ``m - 1``   raw Go of ``m - 1``    raw Ge of ``m - 1`` and ``m``
+2     Ge of ``m - 1``   Cr of ``m - 1``        Cb of ``m - 2`` and ``m - 1``
+2     Go of ``m - 1``   Cb of ``m - 1``        Cr of ``m - 1`` and ``m``
+3     Ge of ``m - 1``   none                   two Go of ``m - 2``, two of ``m - 1``
+4     Go of ``m - 2``   none                   two D of ``m - 2``, two of ``m - 1``
+====  ================  =====================  ====================================
 
 Cycles are counted from the column register, which holds quad ``j`` in
-cycle ``T = t0 + j + 5``.
+cycle ``T = t0 + j + 5``, with the odd beat of quad ``j`` at the
+``line_window`` input in cycle ``t0 + j``.
 
 =========  =====================  ==============================================
 cycle      registers              contents
 =========  =====================  ==============================================
-T          column                 raw samples of quad ``j``
-T + 1      raw window             quad ``j`` at the centre, selects
-T + 2      predict                pair sums for step 1
-T + 3      chroma                 ``Ce`` and ``Co`` after step 1
-T + 4      chroma window          quad ``j`` at the centre, selects
-T + 5      update                 pair sums for step 2
-T + 6      green                  ``Ge`` and ``Go`` after step 2
-T + 7      green window           ``Go`` of quad ``j`` at the centre, selects
-T + 8      difference             ``Ge`` after step 3 (D)
-T + 9      luma window            D of quad ``j`` at the centre, selects
-T + 10     luma                   pair sum for step 4
-T + 11     quad                   quad ``j`` on the quad stream, ``Go`` after
-                                  step 4 (Y)
+T          column                 raw ``Ge``, ``Ce``, ``Go``, ``Co`` of ``m``,
+                                  raw ``Ge``, ``Go``, ``Co`` of ``m - 1`` from
+                                  ``u_lw1`` and ``u_lw0``
+T + 1      raw window             ``Ge`` of ``m`` and ``Go`` of ``m - 1`` at the
+                                  centre, selects
+T + 2      predict                four-term sums for step 1
+T + 3      chroma                 Cr of ``m``, Cb of ``m - 1``, and Cr of
+                                  ``m - 1`` and Cb of ``m - 2`` from ``u_lw2``
+T + 4      chroma window          Cb of ``m - 1`` and Cr of ``m - 1`` at the
+                                  centre
+T + 5      update                 four-term sums for step 2
+T + 6      green                  ``Ge`` and ``Go`` of ``m - 1`` after step 2,
+                                  ``Go`` of ``m - 2`` from ``u_lw3``
+T + 7      green window           ``Go`` of ``m - 1`` and of ``m - 2`` at the
+                                  centre
+T + 8      difference             D of ``m - 1`` (step 3), D of ``m - 2`` from
+                                  ``u_lw3``
+T + 9      luma window            D of ``m - 1`` and of ``m - 2`` at the centre
+T + 10     luma                   four-term sum for step 4, Cr of ``m - 2``
+                                  assembled
+T + 11     quad                   Y, Cb, Cr and D of ``m - 2``
 =========  =====================  ==============================================
 
-No stage has more than two adders in series behind its multiplexers. The
-quads of a row pair leave in ``NQ`` consecutive cycles, 16 cycles behind
-the odd beats (20 behind the pins). ``quad_index`` and ``quad_frame_last``
-come from registers loaded with the first odd beat, which stay unchanged
-until the next row pair's odd row, at least ``NQ`` cycles after the last
-quad, so they are valid through the whole row pair. The CFA phase
-(``column_shift``) is held the same way, so frames may follow each other
-with any vertical blanking.
+A stage holds at most a four-term sum, or in the difference stage a
+four-term sum and the subtraction behind it, so no more than three adders
+in series behind its multiplexers. The quads of a pass leave in ``NQ``
+consecutive cycles, 16 cycles behind the odd beats (20 behind the pins).
+``quad_index`` and ``quad_frame_last`` come from ``column_index`` and
+``column_beyond``, which are loaded with the first odd beat and stay
+unchanged until the next pass, at least ``NQ`` cycles after the last odd
+beat, so they are valid through the quads of the pass. The CFA phase
+(``column_shift``) and the other pass flags are held the same way.
 
 ``line_window`` to ``star_tetrix``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======================  =====  ================================================
-signal                   width  meaning
-=======================  =====  ================================================
-``column_valid``         1      a quad of the odd row, ``NQ`` consecutive cycles
-``column_first``         1      quad 0
-``column_last``          1      quad ``NQ - 1``
-``column_shift``         1      ``s`` of the specification (held for the row pair)
-``column_index``         11     precinct index (held for the row pair)
-``column_frame_last``    1      last row pair of the frame (held)
-``column_ge``,           12     raw samples of the quad less 2048, signed
+The stored fields come from the SRAMs with the quad that uses them, and
+the lifted fields go back with the quad that produced them. Every field is
+signed, and the raw samples have 2048 removed.
+
+=======================  =====  =======  ==========================================
+signal                   width  cycle    meaning
+=======================  =====  =======  ==========================================
+``column_valid``         1      T        a quad of the pass, ``NQ`` consecutive
+                                         cycles
+``column_first``         1      T        quad 0
+``column_last``          1      T        quad ``NQ - 1``
+``column_shift``         1      held     ``s`` of the specification
+``column_index``         11     held     precinct index of the pass's output
+``column_emit``          1      held     the pass sends quads
+``column_top``           1      held     pass 0
+``column_second``        1      held     pass 1
+``column_bottom``        1      held     trailing pass ``P``
+``column_beyond``        1      held     trailing pass ``P + 1``, the last
+                                         precinct
+``column_ge``,           12     T        raw samples of ``m``
 ``column_ce``,
 ``column_go``,
 ``column_co``
-=======================  =====  ================================================
+``column_prior_ge``,     12     T        raw samples of ``m - 1``
+``column_prior_go``,
+``column_prior_co``
+``stored_prior_cr``      13     T + 3    Cr of ``m - 1``
+``stored_cb``            13     T + 3    Cb of ``m - 2``
+``stored_go``            13     T + 6    ``Go`` of ``m - 2`` after step 2
+``stored_d``             14     T + 8    D of ``m - 2``
+``stored_cr``            13     T + 10   Cr of ``m - 2``
+``lift_cr_pair``         26     T + 4    Cr of ``m`` of the quad (25:13) and
+                                         the one before (12:0), to ``u_lw2``
+``lift_cb_pair``         26     T + 4    Cb of ``m - 1``, the same two quads,
+                                         to ``u_lw2``
+``lift_prior_cr_pair``   26     T + 4    Cr of ``m - 1``, the same two quads,
+                                         to be stored as Cr of ``m - 2``
+``lift_go``              13     T + 8    ``Go`` of ``m - 1`` after step 2, to
+                                         ``u_lw3`` through two registers
+``lift_d_pair``          28     T + 9    D of ``m - 1`` of the quad (27:14) and
+                                         the one before (13:0), to ``u_lw3``
+=======================  =====  =======  ==========================================
 
 
 Wavelet, code groups and histogram
@@ -547,11 +707,12 @@ the largest in a sweep of 44 widths in the unit tests, 231 at ``W`` =
 1,920). The next ``quad_first`` must come after it, and both ``dwt53``
 and ``cg_gather`` assert this. The specification's row-pair period of at
 least 2,200 cycles guarantees it when the odd rows follow each other at
-that period too, because a quad stream lasts at most 1,024 cycles, which
-leaves at least 1,176 cycles between the last quad of one row pair and the
-first of the next. The quad stream itself has no gaps, which ``dwt53``
-also asserts. A core reset leaves all three units idle, and the next
-``quad_first`` starts a new row pair.
+that period too, and the trailing passes keep the same 2,200 cycles after
+the last odd row. A quad stream lasts at most 1,024 cycles, which leaves
+at least 1,176 cycles between the last quad of one pass and the first of
+the next. The quad stream itself has no gaps, which ``dwt53`` also
+asserts. A core reset leaves all three units idle, and the next
+``quad_first`` starts a new precinct.
 
 Histogram increments
 ~~~~~~~~~~~~~~~~~~~~
@@ -687,7 +848,7 @@ priority of their band through the multiplexer that serves the
 truncation, so the table adds no multiplexer of its own for them.
 
 The colour transform markers take units 49 to 61. CTS (units 49 to 51) is
-constant: ``FF18``, ``0004`` and ``0300`` (Cf = 3, e1 = e2 = 0). CRG
+constant: ``FF18``, ``0004`` and ``0000`` (Cf = 0, e1 = e2 = 0). CRG
 (units 52 to 61) is ``FF19`` and ``0012``, then Xc and Yc of R, of the
 even-row green, of the odd-row green and of B. Each of these is ``0000`` or
 ``8000``, decoded from the CFA of the settings copy with
@@ -741,7 +902,9 @@ Fillers and dropped precincts
 precinct of a frame, and counts the frames that are open: one more on
 every ``frame_accept``, one less when the last precinct of a frame is
 done. ``filler_valid`` is a one-cycle pulse, and ``filler_first`` is
-latched with it. A filler is started when exactly one frame is open and
+latched with it. For a short frame with ``F`` row pairs received it is
+``F + 2``, because precincts ``F`` and ``F + 1`` are still coded, and 0
+when no row was received. A filler is started when exactly one frame is open and
 the expected index equals the next filler index. The first condition
 keeps the fillers of a new frame behind the last precinct of the frame
 before, even when both have index 0. A filler needs no bank read. Its
@@ -816,7 +979,7 @@ was a lossless precinct at ``W`` = 2,048 with every group at GCLI 1, which
 is 1,024 pairs of 16 data bits followed by 335 padding beats. At
 ``N_CAND`` = 8 the bank reads of a precinct whose ``transform_done`` comes
 at cycle 1,020 end by about 3,550, before the bank is written again at
-4,410.
+4,426.
 
 The coder must also finish a segment well before the next room check.
 At a budget of 991 words the check passes only when at most 33 words of
@@ -1074,8 +1237,11 @@ long after that.
 Schedule of one precinct
 ------------------------
 
-Cycles count from the first beat of the odd row of the row pair, for
-``W = 1,920`` (960 quads) in a 2,200-cycle row-pair period.
+The quads of precinct ``k`` come out in the pass of row pair ``k + 2``.
+Cycles count from the first beat of that pass's odd row at the
+``line_window`` input, for ``W = 1,920`` (960 quads) in a 2,200-cycle
+row-pair period. The same bank is written again by precinct ``k + 2``,
+whose first group leaves ``cg_gather`` 10 cycles after its first quad.
 
 ===========================  ===========  ==================================
 step                         cycles       unit
@@ -1088,7 +1254,7 @@ histogram clear              to 2,310     ``band_histogram``
 coding and packing           1,925 to     ``bp_coder``, ``packer``
                              at most
                              3,575
-bank written again           4,410        ``cg_gather``
+bank written again           4,426        ``cg_gather``
 ===========================  ===========  ==================================
 
 Every stage must finish its precinct inside one 2,200-cycle period.

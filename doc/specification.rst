@@ -36,7 +36,7 @@ coded for every row pair of a frame, so a frame of ``H`` lines has
 step                      unit
 ========================  ================================================
 input, frame size         ``pix_in``
-line storage              ``line_window`` (``u_lw0``, ``u_lw1``)
+line storage              ``line_window`` (``u_lw0`` to ``u_lw3``)
 colour transform          ``star_tetrix``
 wavelet                   ``dwt53``, one lane per component
 code groups, GCLI         ``cg_gather``
@@ -76,9 +76,9 @@ following hold. Otherwise the whole frame, up to the next rising edge of
 * The histogram clear after ``core_rst_n`` (see `Resets`_) has finished.
 * No filler precinct of the previous frame is still owed.
 * The output path is not being cleared after a reset of the other domain.
-* The previous frame is complete, with the padding of its last line and its
-  pad line sent. Only a vertical blanking shorter than the minimum can
-  break this.
+* The previous frame is complete, with the padding of its last line, its
+  pad line and its trailing passes sent (see `Throughput and blanking`_).
+  Only a vertical blanking shorter than the minimum can break this.
 
 The decision uses ``CTRL.ENABLE`` as it stands after the ``core_clk`` edge
 that first samples ``pix_fval`` high. When a frame is accepted, the core
@@ -104,10 +104,14 @@ lines, whatever the sensor delivers.
 * Lines after the ``HEIGHT``-th are dropped, and ``STATUS.LONG_FRAME`` is
   set.
 * If ``pix_fval`` falls after fewer than ``HEIGHT`` lines, the frame is
-  completed, and ``STATUS.SHORT_FRAME`` is set. If an even row has been
-  received without its odd row, one pad line (all samples 2048) completes
-  that row pair. Every remaining precinct of the frame is a filler precinct
-  (see `Filler precincts`_).
+  completed with rows of 2048, and ``STATUS.SHORT_FRAME`` is set. If an
+  even row has been received without its odd row, one pad line (all
+  samples 2048) completes that row pair. With ``F`` row pairs received,
+  that one included, the precincts up to ``F + 1`` are coded from the
+  completed frame, because precincts ``F`` and ``F + 1`` still carry the
+  reach of the received rows (see `Reach`_). Every precinct from ``F + 2``
+  on is a filler precinct (see `Filler precincts`_). When no row was
+  received, every precinct of the frame is a filler.
 
 A line of ``W`` samples enters the pipeline as ``W / 2`` consecutive beats,
 one per cycle.
@@ -117,19 +121,18 @@ Colour transform
 ----------------
 
 The colour transform is the standard's Star-Tetrix transform (ISO/IEC
-21122-1, Annex F) in its in-line form, which the colour transform marker
-signals with Cf = 3. Every vertical neighbour that lies outside a row pair
-is read at its mirror inside the row pair, so the transform of a row pair
-reads no other row pair. The chroma weights of the green update are 1/8
-(e1 = e2 = 0). The transform is reversible and works on the Bayer mosaic in
-place.
+21122-1, Annex F) over the full vertical extent of the frame, which the
+colour transform marker signals with Cf = 0. The chroma weights of the
+green update are 1/8 (e1 = e2 = 0). The transform is reversible and works
+on the Bayer mosaic in place.
 
 Quads and positions
 ~~~~~~~~~~~~~~~~~~~
 
-Row pair ``i`` is sensor rows ``2i`` (even) and ``2i + 1`` (odd). Quad
-``j`` of a row pair covers columns ``2j`` and ``2j + 1``, so a row pair has
-``NQ = W / 2`` quads. Each quad holds four samples:
+Row pair ``m`` is sensor rows ``2m`` (even) and ``2m + 1`` (odd), and a
+frame has ``P = H / 2`` row pairs. Quad ``j`` of a row pair covers columns
+``2j`` and ``2j + 1``, so a row pair has ``NQ = W / 2`` quads. Each quad
+holds four samples:
 
 * ``Ge``: the green sample of the even row,
 * ``Ce``: the other sample of the even row (red or blue),
@@ -156,34 +159,44 @@ Neighbours
 ~~~~~~~~~~
 
 Each step reads the four nearest neighbours of a sample (left, right, up,
-down) or its four diagonal neighbours. The row above the even row and the
-row below the odd row lie outside the row pair, and their mirror is the
-other row of the pair. In quad terms, with ``j`` the quad of the sample:
+down) or its four diagonal neighbours. In quad terms, for quad ``j`` of row
+pair ``m``:
 
-=========  ===========================  =====================
-sample     left and right               up and down
-=========  ===========================  =====================
-``Ce(j)``  ``Ge(j-1+s)``, ``Ge(j+s)``   ``Go(j)``, ``Go(j)``
-``Co(j)``  ``Go(j-s)``, ``Go(j+1-s)``   ``Ge(j)``, ``Ge(j)``
-``Ge(j)``  ``Ce(j-s)``, ``Ce(j+1-s)``   ``Co(j)``, ``Co(j)``
-``Go(j)``  ``Co(j-1+s)``, ``Co(j+s)``   ``Ce(j)``, ``Ce(j)``
-=========  ===========================  =====================
+=============  =================================  ===============================
+sample         left and right                     up and down
+=============  =================================  ===============================
+``Ce(m, j)``   ``Ge(m, j-1+s)``, ``Ge(m, j+s)``   ``Go(m-1, j)``, ``Go(m, j)``
+``Co(m, j)``   ``Go(m, j-s)``, ``Go(m, j+1-s)``   ``Ge(m, j)``, ``Ge(m+1, j)``
+``Ge(m, j)``   ``Ce(m, j-s)``, ``Ce(m, j+1-s)``   ``Co(m-1, j)``, ``Co(m, j)``
+``Go(m, j)``   ``Co(m, j-1+s)``, ``Co(m, j+s)``   ``Ce(m, j)``, ``Ce(m+1, j)``
+=============  =================================  ===============================
 
-=========  ==================================================
-sample     diagonal neighbours
-=========  ==================================================
-``Ge(j)``  ``Go(j-s)``, ``Go(j+1-s)``, each counted twice
-``Go(j)``  ``Ge(j-1+s)``, ``Ge(j+s)``, each counted twice
-=========  ==================================================
+=============  ==============================================================
+sample         diagonal neighbours
+=============  ==============================================================
+``Ge(m, j)``   ``Go(m-1, j-s)``, ``Go(m-1, j+1-s)``, ``Go(m, j-s)``,
+               ``Go(m, j+1-s)``
+``Go(m, j)``   ``Ge(m, j-1+s)``, ``Ge(m, j+s)``, ``Ge(m+1, j-1+s)``,
+               ``Ge(m+1, j+s)``
+=============  ==============================================================
 
-The line ends are whole-sample symmetric: a quad index of ``-1`` reads quad
-0, and ``NQ`` reads quad ``NQ - 1``.
+All four edges of the frame are whole-sample symmetric. Row -1 reads row
+1, row ``H`` reads row ``H - 2``, column -1 reads column 1 and column
+``W`` reads column ``W - 2``. In quad terms a quad index of -1 reads quad
+0, and ``NQ`` reads quad ``NQ - 1``. At the top, a neighbour in row pair
+-1 is the same sample of row pair 0 (``Go(-1, j)`` is ``Go(0, j)`` and
+``Co(-1, j)`` is ``Co(0, j)``), because the row above row 0 is row 1. At
+the bottom, a neighbour in row pair ``P`` is the same sample of row pair
+``P - 1`` (``Ge(P, j)`` is ``Ge(P-1, j)`` and ``Ce(P, j)`` is
+``Ce(P-1, j)``), because the row below row ``H - 1`` is row ``H - 2``.
+The mirror holds at every step, so a mirrored neighbour always carries the
+present value of the sample that it stands for.
 
 Steps
 ~~~~~
 
 All divisions below are floor divisions (arithmetic shift right). Each step
-uses the values that the previous steps left.
+uses the values that the previous steps left, in the whole frame.
 
 1. Chroma prediction. ``Ce = Ce - (sum of its four nearest neighbours) / 4``
    and ``Co = Co - (sum of its four nearest neighbours) / 4``. The
@@ -207,9 +220,28 @@ component  name        value            range
 3          D           ``Ge`` (step 3)  -8190 to 8190 (14 bits)
 =========  ==========  ===============  ========================
 
-Because no step reads another row pair, the transform needs only the even
-row of the pair in storage while the odd row arrives, and a decoder inverts
-each row pair on its own.
+Reach
+~~~~~
+
+Because the steps cascade, the components of row pair ``m`` depend on
+sensor rows ``2m - 3`` to ``2m + 5``, read at their mirror beyond the
+frame's edges. Precinct ``m`` can therefore be formed only once the odd
+row of row pair ``m + 2`` has arrived (see `Throughput and blanking`_).
+In the other direction, the rows of a row pair depend on the components of
+the row pair above and of the two below. A decoder must therefore invert
+the whole frame, not each precinct on its own.
+
+For example, take a frame of ``WIDTH`` 64 and ``HEIGHT`` 6 at CFA 0 in
+which every sample is 2048 except row 1, column 0 (``Go(0, 0)``), which is
+2848. Its components are zero except these, given by quad index:
+
+========  ========================  ===========  ===========  ==================
+row pair  Y                         Cb           Cr           D
+========  ========================  ===========  ===========  ==================
+0         517 (0), -102 (1), 2 (2)  -200 (0)     -400 (0)     -425 (0), 13 (1)
+1         -75 (0), -24 (1)          none         -200 (0)     -206 (0), 7 (1)
+2         3 (0), 1 (1)              none         none         7 (0)
+========  ========================  ===========  ===========  ==================
 
 
 Wavelet
@@ -356,7 +388,7 @@ CDT       12     ``FF13``, Lcdt = 10, then for each component: B = 12,
                  sx/sy = ``0x11``
 WGT       52     ``FF14``, Lwgt = 50, then for each band in order:
                  ``GAIN[b]``, ``PRIO[b]`` (one byte each)
-CTS       6      ``FF18``, Lcts = 4, Cf = ``0x03`` (in-line transform),
+CTS       6      ``FF18``, Lcts = 4, Cf = ``0x00`` (full vertical extent),
                  e1/e2 = ``0x00`` (weights 1/8)
 CRG       20     ``FF19``, Lcrg = 18, then Xc, Yc (16 bits each) of R, of
                  the even-row green, of the odd-row green and of B, in
@@ -430,6 +462,12 @@ that its place in the frame calls for. Filler precincts are generated by
 the coder, one as soon as the FIFO has room for a whole segment, and are
 never dropped for lack of room.
 
+In a short frame with ``F`` row pairs received, the fillers start at
+precinct ``F + 2``, or at precinct 0 when no row was received. The colour
+transform of the frame completed with rows of 2048 is exactly zero from
+row pair ``F + 2`` on, so a decoder that inverts the whole frame from the
+coded precincts and the fillers gets the completed frame back.
+
 
 Budget
 ------
@@ -470,9 +508,12 @@ Frame end
 ``STATUS.FRAME_DONE`` is set once for each accepted frame, within four
 ``axil_clk`` cycles after the coder finishes the frame's last precinct,
 whether it coded that precinct, dropped it after an overrun or a link
-reset, or coded it as filler. A frame whose start was skipped never sets
-it, and neither does a frame that a core reset abandons. The interface
-description, section Frame done, gives each case.
+reset, or coded it as filler. The last precinct of a complete frame comes
+out of its second trailing pass (see `Trailing passes`_), so the event
+follows the frame's last line by 4,400 core cycles and the coding of that
+precinct. A frame whose start was skipped never sets it, and neither
+does a frame that a core reset abandons. The interface description,
+section Frame done, gives each case.
 
 
 Throughput and blanking
@@ -486,9 +527,55 @@ starts of two consecutive even rows. The period must be at least
 and must also let the link drain a segment: ``BUDGET * 1.01 + 64`` core
 cycles at most, which every legal budget meets within ``PMIN``. At 1080p100
 the raster gives 2,200 cycles per row pair, with 960 cycles of each line
-active, so the encoder keeps up with two samples per cycle. Between frames,
-``pix_fval`` must stay low for at least 2,200 core cycles (minimum vertical
-blanking) after the last line of a frame.
+active, so the encoder keeps up with two samples per cycle.
+
+Trailing passes
+~~~~~~~~~~~~~~~
+
+The colour transform runs one pass per odd row. The pass of row pair ``m``
+takes in that row pair and sends the quads of precinct ``m - 2``, and
+passes 0 and 1 send none. Precinct ``k`` therefore leaves the colour
+transform during the odd row of row pair ``k + 2``, 20 core cycles behind
+the samples of that row at the pins. At 1080p100 this is two row-pair
+periods (4,400 core cycles) after the odd row of row pair ``k`` itself.
+
+Once the frame's rows are in, with its pad line if it needs one, the
+encoder runs trailing passes. A trailing pass is a line of pad beats on the
+odd row, and it starts 2,200 core cycles after the first beat of the odd
+row or trailing pass before it. With ``F`` row pairs received (``F`` of 1
+or more), passes ``F`` to ``min(F + 3, P + 1)`` run. Passes ``F`` to
+``P - 1`` of a short frame carry rows of 2048, pass ``P`` applies the
+mirror below the last row and pass ``P + 1`` sends the last precinct. A
+complete frame therefore takes two trailing passes, which carry precincts
+``P - 2`` and ``P - 1``, and a short frame up to four. A frame in which no
+row was received takes none.
+
+Vertical blanking
+~~~~~~~~~~~~~~~~~
+
+Between frames, ``pix_fval`` must stay low for at least the minimum
+vertical blanking below, counted in core cycles. A frame that starts
+earlier can find the previous one still in progress and be skipped (see
+`Frame acceptance`_). After a frame of ``HEIGHT`` 2 it can instead load
+new frame settings before the coder has taken those of the previous
+frame.
+
+========================  ===============  ==================================================
+previous frame            minimum          reason
+========================  ===============  ==================================================
+complete                  4,410            its second trailing pass ends 4,400 cycles after
+                                           its last line
+short                     8,810 + ``W/2``  after an even last row, a pad line and four
+                                           trailing passes 2,200 cycles apart end
+                                           8,800 + ``W/2`` cycles after that row
+``HEIGHT`` 2, complete    8,000            the coder starts the only precinct after both
+                                           trailing passes, and the frame settings must hold
+                                           until then
+========================  ===============  ==================================================
+
+The trailing passes fall into the vertical blanking, so they take nothing
+from the row-pair period or the throughput. The 1080p100 raster has 45
+lines of vertical blanking (49,500 core cycles), which leave ample room.
 
 
 Resets
@@ -519,17 +606,15 @@ The first synthesis counted 52,460 logic cells at ``N_CAND`` = 16, so
 ``N_CAND`` is 8, the smallest legal value (runs, First synthesis and the
 choice of N_CAND).
 
-The planned size is corrected to 37,966 logic cells at ``N_CAND`` = 8.
-This is the synthesis of the RTL of release 1.3 by the flow that keeps
+The planned size is corrected to RUN14 logic cells at ``N_CAND`` = 8.
+This is the synthesis of the RTL of release 1.4 by the flow that keeps
 every register's RTL name, counted without buffers and ties in the flow's
-synthesis report ``build/xsenc/synth_report.txt``. The excess over the
-estimate is register storage. The kit has no flop with an enable, so every
-register that holds its value needs a multiplexer in front of its flop.
-Nothing is padded or cut to reach the estimate. The trimming at commit
-cc5d29c took the count at ``N_CAND`` = 8 from 46,996 to 38,878 (runs,
-First synthesis and the choice of N_CAND). The in-line colour transform
-needs no values of the row pair above, so ``line_window`` and
-``star_tetrix`` are smaller than in earlier releases.
+synthesis report ``build/xsenc/synth_report.txt`` (runs, RUN14). The
+excess over the estimate is register storage. The kit has no flop with an
+enable, so every register that holds its value needs a multiplexer in
+front of its flop. Nothing is padded or cut to reach the estimate. The
+trimming at commit cc5d29c took the count at ``N_CAND`` = 8 from 46,996 to
+38,878 (runs, First synthesis and the choice of N_CAND).
 
 The ceiling on cells is 62,000, twice the estimate, and stands in the
 locked limits. The corrected size meets it.
@@ -537,24 +622,24 @@ locked limits. The corrected size meets it.
 The table gives each unit's estimate beside its logic cells in the
 synthesis report. The report counts each module with its submodules (the
 SRAM wrappers inside their units) before the netlist is flattened. With
-the three reset synchronizers the units add up to 38,081, and flattening
+the three reset synchronizers the units add up to RUN14, and flattening
 removes logic whose outputs go unused across a module boundary, which
-leaves 37,966.
+leaves RUN14.
 
 ============================  =================  ==================
 unit                          estimate           synthesis
 ============================  =================  ==================
-``pix_in``                    400                594
-``line_window``               2,600              1,038
-``star_tetrix``               4,500              2,308
-``dwt53``                     6,000              6,656
-``cg_gather``                 3,500              5,785
-``precinct_buffer``           800                974
-``band_histogram``            900                649
-``rate_alloc``                7,200 at 16        6,031
-``bp_coder``                  3,000              5,412
-``packer``                    2,000              1,896
-``out_fifo``, ``link_tx``     1,200              3,613
-``axil_regs``                 1,500              3,107
-total                         about 30,000 at 8  37,966 (flattened)
+``pix_in``                    400                RUN14
+``line_window``               2,600              RUN14
+``star_tetrix``               4,500              RUN14
+``dwt53``                     6,000              RUN14
+``cg_gather``                 3,500              RUN14
+``precinct_buffer``           800                RUN14
+``band_histogram``            900                RUN14
+``rate_alloc``                7,200 at 16        RUN14
+``bp_coder``                  3,000              RUN14
+``packer``                    2,000              RUN14
+``out_fifo``, ``link_tx``     1,200              RUN14
+``axil_regs``                 1,500              RUN14
+total                         about 30,000 at 8  RUN14 (flattened)
 ============================  =================  ==================
