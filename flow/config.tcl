@@ -63,12 +63,6 @@ proc corner_libs {corner} {
   return $libs
 }
 
-# Macros without data
-# The line window's u_lw2 and u_lw3 hold nothing under the in-line colour
-# transform. Their enables are tied low and their clock pins stay on the
-# tree, so the SRAM port passes and reports skip them by name.
-set idle_macros {u_line_window.u_lw2.u_macro u_line_window.u_lw3.u_macro}
-
 # Cell choices
 set cell_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set tie_high {sg13g2_tiehi L_HI}

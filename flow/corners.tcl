@@ -57,10 +57,6 @@ proc report_sram_reads {stage title file_name} {
       set dout_pins [get_pins "$name/A_DOUT*"]
     }
     set path [lindex [find_timing_paths -through $dout_pins -path_delay max -scenes slow -group_path_count 1] 0]
-    if {$path eq "" && $name in $::idle_macros} {
-      puts $out [format "  %-36s idle" $name]
-      continue
-    }
     set slack [get_property $path slack]
     set endpoint [get_full_name [get_property $path endpoint]]
     puts $out [format "  %-36s %8.3f ns  %s" $name $slack $endpoint]

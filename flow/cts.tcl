@@ -10,13 +10,11 @@ estimate_parasitics -placement
 # The tree builder balances the macros on a tree of their own, which left
 # SRAM ports up to 0.36 ns behind their capture flops in trial trees. The
 # pins are therefore left out of the build and hung on the register tree.
-# The idle macros have no flops to lead, so their pins stay on the nets and
-# the tree builder clusters them with the registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_ports {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [$inst getName] in $idle_macros} continue
+  if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
     dict lappend macro_ports [list [$inst getName] [[$iterm getNet] getName]] [[$iterm getMTerm] getName]

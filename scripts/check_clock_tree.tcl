@@ -219,11 +219,6 @@ foreach name $macros {
         set earliest $time
       }
     }
-    if {$name in $::idle_macros} {
-      result "$name ${port}_CLK" [expr {$earliest eq ""}] \
-        [expr {$earliest eq "" ? "idle, no read or write flop" : "listed idle but has [llength $flops] $role flops"}]
-      continue
-    }
     if {$earliest eq ""} {
       result "$name ${port}_CLK" 0 "no $role flop found"
       continue

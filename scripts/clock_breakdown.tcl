@@ -240,10 +240,6 @@ foreach name [lsort $macros] {
       set role write
       set flop_pins [flops_of [get_pins "$name/${port}_ADDR* $name/${port}_DIN*"] launch]
     }
-    if {![llength $flop_pins] && $name in $::idle_macros} {
-      puts $out [format "%-40s %-8s %8.3f  idle" [get_full_name $clock_pin] [clock_of $clock_pin] [arrival $clock_pin]]
-      continue
-    }
     set earliest [tcl::mathfunc::min {*}[lmap pin $flop_pins {arrival $pin}]]
     set port_time [arrival $clock_pin]
     set read_setup none
