@@ -706,6 +706,45 @@ module xsenc_tb;
     wait (sensor_request < 0);
   endtask
 
+  // Frame timing
+  localparam int PASS_CYCLES = 2200;
+
+  function automatic int taken_lines(int frame);
+    return record(frame, 1) < record(frame, 14) ? record(frame, 1) : record(frame, 14);
+  endfunction
+
+  function automatic int quiet_line(int frame);
+    return taken_lines(frame) - 1;
+  endfunction
+
+  function automatic longint last_line_start(int frame);
+    return frame_start_cycle[frame] + longint'(mem[record(frame, 2) + 3 * quiet_line(frame)]);
+  endfunction
+
+  function automatic longint last_line_end(int frame);
+    return last_line_start(frame) + longint'(mem[record(frame, 2) + 3 * quiet_line(frame) + 1] / 2);
+  endfunction
+
+  // Find the start of the last trailing pass, counting from the last odd row or the pad line
+  // A complete frame gets passes P and P + 1. A short frame with F row pairs gets passes F to
+  // min(F + 3, P + 1). The pad line of an odd line count starts a few cycles after pix_fval falls.
+  function automatic longint last_pass_start(int frame);
+    int pairs;
+    int received;
+    int last_pass;
+    longint odd_start;
+    pairs = record(frame, 14) / 2;
+    received = (taken_lines(frame) + 1) / 2;
+    odd_start = taken_lines(frame) % 2 ? frame_end_cycle[frame] + 8 : last_line_start(frame);
+    last_pass = received + 3 < pairs + 1 ? received + 3 : pairs + 1;
+    return odd_start + longint'(PASS_CYCLES) * longint'(last_pass - received + 1);
+  endfunction
+
+  // Allow the coder the last precinct until its bank would be written again, two passes on
+  function automatic longint coder_deadline(int frame);
+    return last_pass_start(frame) + 2 * PASS_CYCLES;
+  endfunction
+
   // Check and clear the sticky events of a frame
   task automatic check_status(int frame);
     logic [31:0] status;
@@ -777,28 +816,14 @@ module xsenc_tb;
   // The coder cannot leave a frame's last precinct before the frame's last line has arrived, so FRAME_DONE
   // must read 0 until then, once every earlier frame's event has been cleared. It must read 1 once the
   // frame's last word has been sent or a later frame has sent a word. A frame whose output a link reset
-  // dropped sends neither, and its event is taken at the next frame start, since the coder never waits for
-  // FIFO room while it drops.
-  function automatic int quiet_line(int frame);
-    int lines;
-    lines = record(frame, 1);
-    return (lines < record(frame, 14) ? lines : record(frame, 14)) - 1;
-  endfunction
-
-  function automatic longint last_line_start(int frame);
-    return frame_start_cycle[frame] + longint'(mem[record(frame, 2) + 3 * quiet_line(frame)]);
-  endfunction
-
-  function automatic longint last_line_end(int frame);
-    return last_line_start(frame) + longint'(mem[record(frame, 2) + 3 * quiet_line(frame) + 1] / 2);
-  endfunction
-
+  // dropped sends neither, and its event is taken at the coder's deadline for the frame's last precinct,
+  // since the coder never waits for FIFO room while it drops.
   function automatic bit done_reached(int frame);
     if (frame_result[frame] == RESULT_WHOLE || last_beat_frame > frame)
       return 1'b1;
     if (done_expect[frame] == DONE_IF_WHOLE && frame_result[frame] != 0)
       return 1'b1;
-    return done_link_cut[frame] && frame + 1 < frame_count && frame_start_cycle[frame + 1] != 0;
+    return done_link_cut[frame] && frame_end_cycle[frame] != 0 && core_cycle > coder_deadline(frame) + 8;
   endfunction
 
   function automatic bit done_pending();
@@ -903,7 +928,7 @@ module xsenc_tb;
     return positions[7 - 2 * component -: 2];
   endfunction
 
-  // Check CTS (Cf 3, e1 and e2 0) and CRG in words 24 to 30 of a picture header against FORMAT.CFA
+  // Check CTS (Cf 0, e1 and e2 0) and CRG in words 24 to 30 of a picture header against FORMAT.CFA
   function automatic void check_colour_markers(int frame, int word, logic [31:0] data);
     logic [1:0] position;
     logic [31:0] expected;
@@ -915,7 +940,7 @@ module xsenc_tb;
       return;
     end
     if (word == 25)
-      expected = 32'h0003_0400;
+      expected = 32'h0000_0400;
     else if (word == 26)
       expected = 32'h1200_19FF;
     else begin
@@ -923,7 +948,7 @@ module xsenc_tb;
       expected = {8'h00, position[0] ? 8'h80 : 8'h00, 8'h00, position[1] ? 8'h80 : 8'h00};
     end
     if (data !== expected)
-      stream_fail($sformatf("frame %0d CFA %0d: picture header word %0d is %08h, expected %08h (CTS 03 00, CRG)",
+      stream_fail($sformatf("frame %0d CFA %0d: picture header word %0d is %08h, expected %08h (CTS 00 00, CRG)",
                             frame, cfa, word, data, expected));
     if (word == 30)
       colour_headers++;
@@ -1259,7 +1284,7 @@ module xsenc_tb;
     enable_irq(IRQ_EVENTS);
     program_frame(0);
     play(0, frame_count - 1);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     check_frames(coded_frames());
     if (irq !== 1'b0)
@@ -1585,7 +1610,7 @@ module xsenc_tb;
       end
     join
     blanking(0, 1'b0);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     read_expect(REG_FRAMES, 32'h1, 32'hFFFF_FFFF, "FRAMES after one frame");
     read_expect(REG_STATE, 32'h0, 32'h1, "STATE.IN_FRAME after a frame");
@@ -1606,7 +1631,7 @@ module xsenc_tb;
 
   task automatic replay_end();
     wait (sensor_request < 0);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
   endtask
 
   // Write 1 to FRAME_DONE straight at the port, with address and data together
@@ -1633,7 +1658,7 @@ module xsenc_tb;
 
     // Replay frame 0 with only IRQEN bit 8 set and time the event at irq
     progress("FRAME_DONE through IRQEN bit 8");
-    timeout_cycles = core_cycle + 30000 + 18 * longint'(record(0, 3) + record(0, 4));
+    timeout_cycles = core_cycle + 30000 + 18 * longint'(record(0, 3) + record(0, 4) + 2 * PASS_CYCLES);
     write_reg(REG_STATUS, 32'hFFF);
     enable_irq(FRAME_DONE_BIT);
     program_frame(0);
@@ -1641,13 +1666,19 @@ module xsenc_tb;
     if (irq !== 1'b0)
       fail("irq high before the frame, with only IRQEN bit 8 set");
     replay_start(0);
-    irq_watch(4000, 1'b1, done_latency);
+    irq_watch(20000, 1'b1, done_latency);
     rise_cycle = core_cycle;
     if (irq !== 1'b1)
       fail("FRAME_DONE did not raise irq with IRQEN bit 8 set");
     else if (rise_cycle < last_line_end(0))
       fail($sformatf("irq rose for FRAME_DONE at core cycle %0d, before the last line ended at %0d",
                      rise_cycle, last_line_end(0)));
+    else if (rise_cycle > coder_deadline(0) + 8)
+      fail($sformatf("irq rose for FRAME_DONE at core cycle %0d, after the coder's deadline at %0d",
+                     rise_cycle, coder_deadline(0)));
+    else
+      progress($sformatf("irq rose for FRAME_DONE %0d core cycles after the last line and %0d before the coder's deadline",
+                         rise_cycle - last_line_end(0), coder_deadline(0) - rise_cycle));
     read_expect(REG_STATUS, FRAME_DONE_BIT | 32'(record(0, 8)), 32'hFFF, "STATUS after irq rose for FRAME_DONE");
     replay_end();
     progress($sformatf("FRAME_DONE raised irq %0d axil_clk cycles after the frame start", done_latency));
@@ -1877,7 +1908,7 @@ module xsenc_tb;
     join
     blanking(5, 1'b1);
 
-    // Reset in the middle of an odd row, while the window sweeps and the first packet may be out
+    // Reset in the period of the odd row whose pass gives precinct 0
     progress("core reset during an odd row");
     frame_mode[6] = CUT_CLOSED;
     status_ignore[6] = FRAME_EVENTS;
@@ -1885,7 +1916,7 @@ module xsenc_tb;
       drive_frame(6);
       begin
         longint odd_row;
-        odd_row = longint'(mem[record(6, 2) + 9]);
+        odd_row = longint'(mem[record(6, 2) + 15]);
         core_wait(4);
         core_wait_until(frame_start_cycle[6] + odd_row + 40 + longint'(random_range(0, 960)));
         core_reset_pulse(CORE_RESET_CYCLES);
@@ -1896,7 +1927,7 @@ module xsenc_tb;
     join
     blanking(6, 1'b1);
     play(7, 7);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     check_frames(1);
     if (received_segments[5] != 1)
@@ -1979,7 +2010,7 @@ module xsenc_tb;
       end
     join
     blanking(6, 1'b0);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     check_frames(frame_result[5] == RESULT_WHOLE ? 6 : 5);
   endtask
@@ -2067,8 +2098,11 @@ module xsenc_tb;
     join
     blanking(3, 1'b1);
     play(4, 4);
-    wait_stream(5, 0, 0, 8000, "frame 4");
+    wait_stream(5, 0, 0, 20000, "frame 4");
     check_frames(5);
+
+    // Check that frame 4 is past its trailing passes, so that only the link reset can skip frame 5
+    read_expect(REG_STATE, 32'h0, 32'h3, "STATE.IN_FRAME and FILLER before the long link reset");
 
     // Hold a long link reset and start a frame in it, reading STATE.LINK_RESET at its stated bounds
     progress("frame start during a long link reset");
@@ -2092,7 +2126,7 @@ module xsenc_tb;
     join
     blanking(5, 1'b1);
     play(6, 6);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     check_frames(6);
   endtask
@@ -2282,7 +2316,7 @@ module xsenc_tb;
     blanking(5, 1'b1);
     enable_irq(IRQ_EVENTS);
     play(6, 6);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     check_frames(1);
   endtask
@@ -2300,6 +2334,10 @@ module xsenc_tb;
     enable_irq(IRQ_EVENTS);
     program_frame(0);
     play(0, 0);
+
+    // Take the first word of frame 0 as the reference, which its blanking must cover
+    if (segment_time[0][0] == 0.0)
+      fail("frame 0 sent no word before its blanking ended, so the sweep has no reference");
     first_beat = segment_time[0][0] - real'(frame_start_cycle[0]) * core_period;
     progress($sformatf("first beat %0.1f ns after the frame start", first_beat));
     for (int frame = 1; frame < frame_count - 1; frame++) begin
@@ -2329,7 +2367,7 @@ module xsenc_tb;
       blanking(frame, 1'b1);
     end
     play(frame_count - 1, frame_count - 1);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
   endtask
 
@@ -2360,10 +2398,15 @@ module xsenc_tb;
 
     progress("random tready with long stalls");
     fork
-      drive_frame(2);
+      begin
+        drive_frame(2);
+        blanking(2, 1'b0);
+      end
       begin
         core_wait(4);
-        while (core_cycle < frame_start_cycle[2] + 9000) begin
+
+        // Stall while the first three precincts are sent
+        while (core_cycle < frame_start_cycle[2] + 9000 + 2 * PASS_CYCLES) begin
           random_tready(60);
           core_wait(random_range(300, 1200));
           set_tready(1'b0);
@@ -2372,8 +2415,7 @@ module xsenc_tb;
         random_tready(80);
       end
     join
-    blanking(2, 1'b0);
-    wait_stream_done(12000);
+    wait_stream_done(20000);
     done_finish();
     segments = received_segments[1];
     progress($sformatf("overrun frame kept %0d of %0d segments", segments, record(1, 6)));
@@ -2385,26 +2427,34 @@ module xsenc_tb;
   // Line and frame lengths, filler, skipped frames
   task automatic test_frame_size();
     logic [31:0] state;
+    logic [31:0] start_state;
     logic [31:0] status;
     start_up();
     enable_irq(IRQ_EVENTS);
     program_frame(0);
     play(0, 2);
 
-    // Hold the filler back so that the next frame starts while filler is owed
+    // Start the next frame after the trailing passes, while filler is owed, then hold the last filler back
     progress("short frame with filler");
     fork
       begin
         drive_frame(3);
         blanking(3, 1'b1);
+        read_reg(REG_STATE, start_state);
+        if (start_state[STATE_IN_FRAME] || !start_state[STATE_FILLER])
+          fail($sformatf("STATE %0h before frame 4 starts, expected IN_FRAME 0 and FILLER 1", start_state));
+        else
+          progress("frame 4 starts after the trailing passes of frame 3, with filler owed");
         drive_frame(4);
       end
       begin
-        wait_stream(3, 2, 10, 40000, "filler");
+        // Wait for the first filler, precinct 4, since precincts 2 and 3 carry the reach of the last row pair
+        wait_stream(3, 4, 10, 40000, "filler");
         set_tready(1'b0);
         core_wait(4000);
         read_reg(REG_STATUS, status);
         read_reg(REG_STATE, state);
+        progress($sformatf("STATE %0h and STATUS %03h with the last filler held back", state, status));
         if (!state[STATE_FILLER])
           fail($sformatf("STATE %0h: FILLER not set while filler is owed", state));
         if (done_frame != 3)
@@ -2429,9 +2479,10 @@ module xsenc_tb;
       end
     join
 
-    // Check that no filler is owed once the pad line has been coded
-    core_wait(5000);
+    // Check that no filler is owed once the coder has passed the last precinct before the fillers
+    core_wait_until(coder_deadline(8) + 64);
     read_reg(REG_STATE, state);
+    progress($sformatf("STATE %0h at the coder's deadline for frame 8", state));
     if (state[STATE_FILLER])
       fail($sformatf("STATE %0h: FILLER still set after the precinct before the filler was dropped", state));
 
@@ -2444,7 +2495,7 @@ module xsenc_tb;
     set_tready(1'b1);
     blanking(8, 1'b1);
     play(9, 9);
-    wait_stream_done(12000);
+    wait_stream_done(20000);
     done_finish();
     progress($sformatf("short frame with an overrun kept %0d of %0d segments", received_segments[8], record(8, 6)));
     if (frame_result[8] != RESULT_ENDED || received_segments[8] != 1)
@@ -2459,7 +2510,7 @@ module xsenc_tb;
     enable_irq(IRQ_EVENTS);
     program_frame(0);
     play(0, frame_count - 1);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     check_frames(coded_frames());
   endtask
@@ -2471,7 +2522,7 @@ module xsenc_tb;
     program_frame(0);
     random_tready(90);
     play(0, frame_count - 1);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     check_frames(coded_frames());
   endtask
@@ -2483,7 +2534,7 @@ module xsenc_tb;
     program_frame(0);
     random_tready(97);
     play(0, frame_count - 1);
-    wait_stream_done(8000);
+    wait_stream_done(20000);
     done_finish();
     check_frames(coded_frames());
   endtask
@@ -2667,7 +2718,7 @@ module xsenc_tb;
     wait (test_finished);
 
     // Report the run
-    progress($sformatf("%0d picture headers checked for CTS 03 00 and the CRG of their CFA phase", colour_headers));
+    progress($sformatf("%0d picture headers checked for CTS 00 00 and the CRG of their CFA phase", colour_headers));
     if (colour_headers == 0 && coded_frames() > 0)
       fail("no picture header reached its CRG, so CTS and CRG went unchecked");
     progress($sformatf("%0d beats checked, %0d stream errors, %0d errors, %0d core cycles",

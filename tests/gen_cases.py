@@ -32,8 +32,11 @@ RECORD_WORDS = 64
 LINE_PERIOD = 1100
 FRONT_PORCH = 20
 BACK_PORCH = 20
-VBLANK = 2600
-VBLANK_MIN = 2200
+VBLANK = 4800
+VBLANK_MIN = 4410
+VBLANK_MIN_SHORT = 8810
+VBLANK_MIN_ONE_PAIR = 8000
+VBLANK_ONE_PAIR = 8400
 
 FLAG_CODED = 1
 FLAG_DISABLED = 2
@@ -44,7 +47,7 @@ OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'cases')
 
 class Frame:
     def __init__(self, width, height, budget, cfa=0, gains=None, prios=None,
-                 lines=None, starts=None, dropped=(), vblank=VBLANK,
+                 lines=None, starts=None, dropped=(), vblank=None,
                  disabled=False, skipped=False):
         self.width = width
         self.height = height
@@ -55,6 +58,8 @@ class Frame:
         self.lines = lines
         self.starts = starts
         self.dropped = set(dropped)
+        if vblank is None:
+            vblank = VBLANK_ONE_PAIR if height == 2 else VBLANK
         self.vblank = vblank
         self.disabled = disabled
         self.skipped = skipped or disabled
@@ -144,21 +149,23 @@ def encode(frame):
     if frame.dropped:
         events.add('LINE_DROPPED')
     segments = []
+    short = False
     if not frame.skipped:
         rows, filler_from, enforce_events = model.enforce_frame(kept, settings)
         segments, records, code_events = model.encode_frame_info(rows, settings, filler_from)
         events |= enforce_events | (code_events - {'FRAME_DONE'})
         check_decoder(segments, settings, rows, records, filler_from)
+        short = filler_from is not None
 
         # Check that an overrun keeps whole leading segments
-        if len(segments) > 2 and (filler_from is None or filler_from > 2):
+        if len(segments) > 2 and model.first_filler(filler_from, len(segments)) > 2:
             assert model.encode_frame(rows, settings, filler_from, drop_from=2) == segments[:2]
     else:
         events.add('FRAME_SKIPPED')
     status = 0
     for name in events:
         status |= 1 << model.STATUS_BITS[name]
-    return segments, settings.effective_budget(), status, stored_budget
+    return segments, settings.effective_budget(), status, stored_budget, short
 
 
 def check_decoder(segments, settings, rows, records, filler_from):
@@ -166,9 +173,22 @@ def check_decoder(segments, settings, rows, records, filler_from):
     assert len(frames) == 1 and frames[0]['complete']
     decoded = frames[0]
     assert decoded['precincts'] == records
+    first = model.first_filler(filler_from, len(records))
+    assert [bool(flags & model.FLAG_FILLER) for _, _, flags in records] == [p >= first for p in range(len(records))]
+
+    # Expect a short frame to decode to its rows padded with 2048
     lossless = all(q == 0 for q, _, _ in records) and not any(settings.gains)
-    if lossless and filler_from is None:
-        assert decoded['rows'] == rows, 'lossless precinct does not decode to its rows'
+    if lossless:
+        assert decoded['rows'] == rows, 'lossless frame does not decode to its rows'
+
+
+def vblank_min(frame, short):
+    least = VBLANK_MIN_SHORT + frame.width // 2 if short else VBLANK_MIN
+
+    # Keep the settings of a one-pair frame until its coder starts, after the trailing passes
+    if frame.height == 2:
+        least = max(least, VBLANK_MIN_ONE_PAIR)
+    return least
 
 
 def default_starts(lines):
@@ -181,7 +201,12 @@ def build(name, frames):
     words += [0] * (RECORD_WORDS * len(frames))
     print(f'case {name}: {len(frames)} frames', flush=True)
     for index, frame in enumerate(frames):
-        segments, budget, status, stored_budget = encode(frame)
+        segments, budget, status, stored_budget, short = encode(frame)
+
+        # Allow a blanking below the minimum only where the next frame is to be skipped
+        if not frame.skipped and frame.vblank < vblank_min(frame, short):
+            assert index + 1 < len(frames) and frames[index + 1].skipped, f'frame {index}: blanking below the minimum'
+
         starts = frame.starts or default_starts(frame.lines)
         last_end = max(s + (len(line) + 1) // 2 for s, line in zip(starts, frame.lines)) if frame.lines else 0
         fval_cycles = last_end + BACK_PORCH
@@ -253,7 +278,8 @@ def short_skipped(width=512, seed=0):
 
 
 def reset_core():
-    a, b, c, d, e, f, g = reset_frames(7, 200)
+    # Four row pairs, so that the first packet leaves while the sensor is still sending
+    a, b, c, d, e, f, g = reset_frames(7, 200, height=8)
     return [a, b, short_skipped(seed=210), c, d, e, f, g]
 
 
@@ -268,17 +294,20 @@ def reset_axil():
 
 
 def reset_link():
+    # Four row pairs, so that the first packet leaves while the sensor is still sending
     # Frame 5 starts while the output path is held in a long link reset
-    return reset_frames(5, 400) + [short_skipped(seed=410)] + reset_frames(1, 420)
+    return reset_frames(5, 400, height=8) + [short_skipped(seed=410)] + reset_frames(1, 420, height=8)
 
 
 def reset_all():
-    a, b, c, d, e = reset_frames(5, 500)
+    # Four row pairs, so that the first packet leaves while the sensor is still sending
+    a, b, c, d, e = reset_frames(5, 500, height=8)
     return [a, b, short_skipped(seed=510), c, d, short_skipped(seed=511), e]
 
 
 def reset_sweep():
-    return [Frame(64, 2, 40, lines=natural(64, 2, 600 + k), vblank=3000) for k in range(26)]
+    # Leave room after the first word for a reset, the histogram clear and the next settings
+    return [Frame(64, 2, 40, lines=natural(64, 2, 600 + k), vblank=10000) for k in range(26)]
 
 
 def backpressure():
@@ -308,7 +337,8 @@ def frame_size():
     frames.append(Frame(width, 6, 80, lines=natural(width, 9, 820)))
 
     # A short frame owes filler precincts, so the next frame is skipped whole
-    frames.append(Frame(width, 12, 600, lines=natural(width, 3, 830), vblank=VBLANK_MIN))
+    # The next frame starts just after the trailing passes, while the fillers are still owed.
+    frames.append(Frame(width, 12, 600, lines=natural(width, 3, 830), vblank=VBLANK_MIN_SHORT + width // 2 + 400))
     frames.append(Frame(width, 8, 80, lines=natural(width, 8, 840), skipped=True))
     frames.append(Frame(width, 8, 80, lines=natural(width, 8, 850)))
 
@@ -317,7 +347,8 @@ def frame_size():
     frames.append(Frame(width, 4, 80, lines=natural(width, 4, 870)))
 
     # An overrun in a short frame drops the filler precincts with the precinct
-    frames.append(Frame(width, 12, 600, lines=natural(width, 3, 880), vblank=8000))
+    # The blanking outlasts the trailing passes and the coder's drop of the remaining precincts.
+    frames.append(Frame(width, 12, 600, lines=natural(width, 3, 880), vblank=16000))
     frames.append(Frame(width, 4, 80, lines=natural(width, 4, 890)))
     return frames
 
@@ -328,7 +359,9 @@ def budget():
         Frame(1920, 4, 36, lines=natural(1920, 4, 901)),
         Frame(1920, 4, 65, lines=natural(1920, 4, 902)),
         Frame(1920, 4, 991, lines=noise(1920, 4, 903)),
-        Frame(1920, 4, 200, gains=[15] * 24, lines=noise(1920, 4, 904)),
+
+        # Both precincts set NO_FIT, so the blanking lets the coder finish before the events are read
+        Frame(1920, 4, 200, gains=[15] * 24, lines=noise(1920, 4, 904), vblank=9000),
         Frame(1920, 4, 40, lines=natural(1920, 4, 905)),
 
         # Small quantization against gains of 0, 1, 4 and 5
@@ -341,7 +374,7 @@ def budget():
 
 
 def borders_impulses():
-    # Raise one odd-row green at the left edge of row pair 0, which row pair 1 must not see
+    # Raise one odd-row green at the left edge of row pair 0, which the full transform carries into row pairs 1 and 2
     lines = flat(64, 6)
     lines[1][0] = 2848
     frames = [Frame(64, 6, 991, cfa=0, lines=lines)]
