@@ -714,25 +714,33 @@ module xsenc_tb;
   endfunction
 
   function automatic int quiet_line(int frame);
-    return taken_lines(frame) - 1;
+    return taken_lines(frame) > 0 ? taken_lines(frame) - 1 : 0;
   endfunction
 
+  // Take the fall of pix_fval as the last line of a frame that sends none
   function automatic longint last_line_start(int frame);
+    if (taken_lines(frame) == 0)
+      return frame_start_cycle[frame] + longint'(record(frame, 3));
     return frame_start_cycle[frame] + longint'(mem[record(frame, 2) + 3 * quiet_line(frame)]);
   endfunction
 
   function automatic longint last_line_end(int frame);
+    if (taken_lines(frame) == 0)
+      return last_line_start(frame);
     return last_line_start(frame) + longint'(mem[record(frame, 2) + 3 * quiet_line(frame) + 1] / 2);
   endfunction
 
   // Find the start of the last trailing pass, counting from the last odd row or the pad line
   // A complete frame gets passes P and P + 1. A short frame with F row pairs gets passes F to
   // min(F + 3, P + 1). The pad line of an odd line count starts a few cycles after pix_fval falls.
+  // A frame with no line runs no pass, and its fillers are requested as soon as pix_fval falls.
   function automatic longint last_pass_start(int frame);
     int pairs;
     int received;
     int last_pass;
     longint odd_start;
+    if (taken_lines(frame) == 0)
+      return frame_end_cycle[frame] + 8;
     pairs = record(frame, 14) / 2;
     received = (taken_lines(frame) + 1) / 2;
     odd_start = taken_lines(frame) % 2 ? frame_end_cycle[frame] + 8 : last_line_start(frame);
@@ -2495,12 +2503,30 @@ module xsenc_tb;
     set_tready(1'b1);
     blanking(8, 1'b1);
     play(9, 9);
+
+    // Raise pix_fval without a line, then check that no trailing pass keeps IN_FRAME set
+    progress("frame with no line");
+    drive_frame(10);
+    core_wait(64);
+    read_reg(REG_STATE, state);
+    progress($sformatf("STATE %0h 64 cycles after the frame with no line ended", state));
+    if (state[STATE_IN_FRAME])
+      fail($sformatf("STATE %0h: IN_FRAME still set 64 cycles after a frame with no line ended", state));
+    blanking(10, 1'b0);
     wait_stream_done(20000);
     done_finish();
     progress($sformatf("short frame with an overrun kept %0d of %0d segments", received_segments[8], record(8, 6)));
     if (frame_result[8] != RESULT_ENDED || received_segments[8] != 1)
       fail($sformatf("short frame with an overrun: result %0d with %0d segments, expected precinct 0 alone",
                      frame_result[8], received_segments[8]));
+
+    // Check that the frame with no line sent every filler segment
+    progress($sformatf("frame with no line sent %0d of %0d filler segments, the first %0.0f core cycles after pix_fval fell",
+                       received_segments[10], record(10, 6),
+                       segment_time[10][0] / core_period - real'(frame_end_cycle[10])));
+    if (frame_result[10] != RESULT_WHOLE || received_segments[10] != record(10, 6))
+      fail($sformatf("frame with no line: result %0d with %0d segments, expected %0d filler segments",
+                     frame_result[10], received_segments[10], record(10, 6)));
     check_frames(coded_frames());
   endtask
 

@@ -350,6 +350,9 @@ def frame_size():
     # The blanking outlasts the trailing passes and the coder's drop of the remaining precincts.
     frames.append(Frame(width, 12, 600, lines=natural(width, 3, 880), vblank=16000))
     frames.append(Frame(width, 4, 80, lines=natural(width, 4, 890)))
+
+    # A frame with no line is all filler and runs no trailing pass
+    frames.append(Frame(width, 4, 80, lines=[], vblank=VBLANK_MIN_SHORT + width // 2))
     return frames
 
 
