@@ -40,12 +40,13 @@ run.
        raw rows computes something else. One bright sample six rows above
        a quad changes the standard's output but not the design's.
      - The restricted vertical extent first chosen here is not the
-       standard's (row R13-1). Since release 1.3 the transform is the
-       standard's in-line form (Cf = 3), in which no step reads another row
-       pair, so the line window holds only the even row of the pair.
+       standard's (row R13-1), and neither is the in-line form of release
+       1.3 what the requirements ask for (row R14-1). Since release 1.4 the
+       transform is the standard's full extent (Cf = 0), computed in
+       passes two row pairs behind the input over the four line SRAMs.
      - Model self-test: the impulse test at every row and column offset
-       around a quad, in which an impulse changes its own row pair only,
-       and the exact round trip pass (211 checks at a8b360c). Bench run
+       around a quad checks the reach against the whole-mosaic lifting,
+       and the exact round trip passes (264 checks at ba2043b). Bench run
        ``borders`` codes impulse frames against the model.
    * - DR-2
      - high
@@ -500,7 +501,8 @@ Findings of release 1.3
 -----------------------
 
 Rows R13-1 to R13-3 are faults of release 1.2 that release 1.3 fixes. Row
-R13-4 follows from the fix of R13-1 and stays open. Rows R13-5 to R13-9 come
+R13-4 followed from the fix of R13-1, and release 1.4 closes it with rows
+R13-5 and R13-6 (row R14-1). Rows R13-5 to R13-9 come
 from a review of the change by a reviewer with no part in it, who read the
 requirements, the plan and the change and worked cases through them. Row
 R13-10 was found while the testbench was written.
@@ -571,7 +573,8 @@ R13-10 was found while the testbench was written.
        outline is frozen, the floorplan is sized with all 12 macros, and
        the specification counts 12. Removing them, or a full transform
        (Cf = 0) that uses them, is left open.
-     - Open.
+     - Closed in release 1.4 by the full transform over all four line
+       SRAMs (row R14-1).
    * - R13-5
      - high
      - The in-line transform reads no line outside the row pair, while the
@@ -586,7 +589,10 @@ R13-10 was found while the testbench was written.
        the lifting, the latency by two row pairs and the frame end, which
        is a new design and layout. The choice between it and the in-line
        transform with two idle macros is left to the customer.
-     - Open.
+     - Closed in release 1.4 (row R14-1). The four lines of partly lifted
+       values proposed here do not hold the precinct's other components
+       while its luma waits two row pairs, and the design needs 126 bits
+       per quad (row R14-7).
    * - R13-6
      - medium
      - ``u_lw2`` and ``u_lw3`` hold 300,204 um2 that stores nothing, 6.0
@@ -598,7 +604,8 @@ R13-10 was found while the testbench was written.
      - None in this release, as in R13-4. Their enables are tied low, so
        they draw no internal power in the kit's models and their inputs
        need no hold repair. One SRAM for the even row was not tried.
-     - Open. Skew with the idle pins counted is in the release record.
+     - Closed in release 1.4 (row R14-1): every line SRAM is read and
+       written in each pass.
    * - R13-7
      - high
      - A standard JPEG XS decoder cannot read the stream. CAP sets no
@@ -645,3 +652,131 @@ R13-10 was found while the testbench was written.
      - None yet. The two readings need the standard's text of Annex F,
        which is not at hand. CFA 0 and 1 give the same result under both.
      - Open. The model self-test decodes by site at all four phases.
+
+
+Findings of release 1.4
+-----------------------
+
+Release 1.4 replaces the in-line transform by the standard's full extent.
+Row R14-1 is the fault that it fixes. Rows R14-2 to R14-6 come from a
+review of the change by a reviewer with no part in it, who read the
+requirements, the plan and the change (RTL and model at a20475a and
+ba2043b), and worked cases through it in simulations of the whole block
+against the reference model. Rows R14-7 and R14-8 were found while the
+change was built. Rows R14-4 and R14-5 describe faults that release 1.3
+has too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R14-1
+     - high
+     - Requirements 1 and 6 describe the full Star-Tetrix, whose steps read
+       neighbours two lines away out of a window of four line SRAMs, and
+       the in-line transform (Cf = 3) reads nothing outside the row pair.
+       A lossless frame of WIDTH 64, HEIGHT 6, CFA 0, every sample 2048
+       except row 1, column 0 at 2848, gave row pair 1 all zero
+       components, where the standard's full transform gives Y(0) = -75,
+       Y(1) = -24, Cr(0) = -200, D(0) = -206 and D(1) = 7.
+     - The standard's full extent (Cf = 0) with CTS ``00 00``, over all
+       four line SRAMs. The pass of each odd row gives the quads of the
+       row pair two above, and trailing passes complete the frame
+       (specification, sections Colour transform and Throughput and
+       blanking).
+     - Model self-test ``test_colour_transform_stream``: an independent
+       Annex F decoder reads this frame with Cf = 0 back exactly, its
+       component lines equal the standard's figures, and random lossless
+       frames decode exactly at the four CFA phases (23 of its checks fail
+       on the in-line transform). Bench run ``borders`` opens with the
+       frame and compares it on the RTL.
+   * - R14-2
+     - medium
+     - A frame of HEIGHT 2 (64 x 2, BUDGET 600) followed after 4,400
+       cycles of blanking by a frame of 128 x 8, CFA 1, BUDGET 300 came
+       out as 300 words with the second frame's picture header. Its only
+       precinct leaves the trailing passes so late that the coder copies
+       the frame settings after the next frame has loaded them, 5,162 to
+       6,490 cycles after ``pix_fval`` falls.
+     - The specification's minimum vertical blanking after a complete
+       frame of HEIGHT 2 is 8,000 cycles. A guard in the RTL that skips a
+       frame until the coder has taken precinct 0 of the one before was
+       tried in the review's copy and works, but is not in this release.
+     - Bench runs ``budget`` and ``borders`` code frames of HEIGHT 2 at
+       8,400 cycles of blanking, and the vector generator checks every
+       frame's blanking against its minimum. A blanking below the minimum
+       is not tested.
+   * - R14-3
+     - low
+     - With a last line of 2 samples at WIDTH 2,048, IN_FRAME fell 5,405
+       cycles after ``pix_fval`` did, so a frame at the stated 4,410 cycles
+       of blanking was skipped. The pad beats of the last line come before
+       the trailing passes.
+     - The specification adds ``(W - n) / 2`` cycles for a last line of
+       ``n`` samples.
+     - This review only.
+   * - R14-4
+     - medium
+     - A short frame of WIDTH 64, HEIGHT 10 and 7 lines, with the odd rows
+       43 cycles before the next even row, got its pad line 96 cycles after
+       the pass before. The assertion of ``cg_gather`` on overlapping row
+       pairs fired, and without assertions precinct 0 was lost. The pad
+       line starts as soon as ``pix_fval`` falls, not a row-pair period
+       after the odd row before.
+     - None in this release. Holding the pad line until ``pix_in``'s pass
+       timer runs out would fix it and raise the short-frame blanking
+       figure.
+     - Open. The review's simulation only.
+   * - R14-5
+     - low
+     - Even rows every 2,200 cycles with two odd rows 86 cycles apart
+       fired the same assertion and lost a precinct. The specification
+       bounded only the time between even rows, while the units behind the
+       colour transform see the spacing of the passes.
+     - The specification requires the odd rows to start at least
+       ``PMIN`` apart as well.
+     - This review only. The bench's row timings (workload, ``borders``
+       with odd rows at 1,026 and 1,170 cycles after the even row) keep
+       both spacings.
+   * - R14-6
+     - low
+     - A short frame of 1026 x 12 with 5 lines at BUDGET 991 owed one
+       filler until 12,149 cycles after ``pix_fval`` fell, so a frame at
+       11,003 cycles was skipped, although the short-frame figure gave
+       9,323.
+     - The specification says that its blanking figures assume no owed
+       filler, whose time depends on the budget and the link.
+     - Bench run ``frame_size``: a frame that starts while filler is owed
+       is skipped.
+   * - R14-7
+     - medium
+     - Requirement 1 asks for four single-port 512x48 SRAMs holding the
+       four previous sensor lines. The full transform needs, per quad, the
+       even row (24 bits), the raw samples of the row pair before (36), Cr
+       of the two row pairs before (26), and Cb, the lifted ``Go`` and D
+       of the row pair two back (40): 126 bits, where four 48-bit SRAMs
+       give 96 at WIDTH 2,048. Requirement 6 names about 200 bits read per
+       cycle; the line window reads 256 bits per two quads.
+     - The line window uses all 64 bits of the kit's 512x64 macro, which
+       the plan allows for partly lifted values, and holds three raw lines
+       and the lifted fields (microarchitecture, section Memory
+       organisation). The customer's acceptance is open.
+     - Open.
+   * - R14-8
+     - low
+     - The first synthesis of the full transform filled 53.65% of the
+       frozen core, outside the floorplan check's 1 point around 52%, with
+       10,109 flops.
+     - The read path takes one cycle of transport straight into the word
+       register at the lifting array, the state SRAMs are written from
+       pipeline registers that hold two quads, and ``pix_in`` counts its
+       trailing passes against the row pairs missing. 9,555 flops, 52.75%
+       planned, with no function removed.
+     - The floorplan stage's guard and the floorplan check (runs, Release
+       1.4 run).
+

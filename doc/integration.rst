@@ -349,7 +349,9 @@ For software:
 * Between frames ``pix_fval`` must stay low for at least 4,410 core cycles
   after a complete frame. After a short frame the minimum is
   8,810 + ``WIDTH`` / 2 core cycles, and after a complete frame of
-  ``HEIGHT`` 2 it is 8,000. A frame that starts earlier can be skipped
+  ``HEIGHT`` 2 it is 8,000. A short last line adds half its missing
+  samples in cycles. Odd rows must start at least a row-pair period
+  apart, as even rows do. A frame that starts earlier can be skipped
   with ``STATUS.FRAME_SKIPPED``, or after a frame of ``HEIGHT`` 2 change
   the settings with which that frame is coded. The 45 blanking lines of
   the 1080p100 raster (49,500 core cycles) leave ample room. The

@@ -524,6 +524,10 @@ starts of two consecutive even rows. The period must be at least
 
 ``PMIN(W) = max(W + 40, 2,200)`` core cycles,
 
+and the odd rows, whose passes feed the units behind the colour transform,
+must start at least ``PMIN`` apart as well. The even-row period alone does
+not bound the time between two passes.
+
 and must also let the link drain a segment: ``BUDGET * 1.01 + 64`` core
 cycles at most, which every legal budget meets within ``PMIN``. At 1080p100
 the raster gives 2,200 cycles per row pair, with 960 cycles of each line
@@ -572,6 +576,14 @@ short                     8,810 + ``W/2``  after an even last row, a pad line an
                                            trailing passes, and the frame settings must hold
                                            until then
 ========================  ===============  ==================================================
+
+A last line that is shorter than ``WIDTH`` is padded before the trailing
+passes start, so the minimum grows by ``(W - n) / 2`` cycles for a last
+line of ``n`` samples. The figures assume that no filler precinct is
+owed when the next frame starts. The fillers of a short frame are coded
+after its last coded precinct, one as soon as the FIFO has room for a
+segment, so their time depends on the budget and on the link, and a frame
+that starts while one is owed is skipped.
 
 The trailing passes fall into the vertical blanking, so they take nothing
 from the row-pair period or the throughput. The 1080p100 raster has 45
