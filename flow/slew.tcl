@@ -45,9 +45,193 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, capacitance and fanout
+# Open the routed design for changes
 remove_fillers
 global_route -start_incremental
+
+# Trim the core_clk skew on the extracted tree
+# The tree stage judges skew on placement estimates. At bcc2fe1 it read
+# 0.620 ns of core_clk skew at slow and the routed database 0.780 ns: the
+# register tree's subtree of the out_fifo queue ended at 2.341 ns behind
+# eleven buffers, and the shallow tree under bp_coder's settings gate began
+# at 1.561 ns. Here, on extracted parasitics, the subtree that holds the
+# latest sink is hung one level higher when that narrows the spread, and
+# the clock gate above the earliest sink gets the delay cell that narrows it
+# most. Every sink stays on its leaf net, and the reroute below routes the
+# changed nets.
+set skew_goal 0.50
+set skew_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd2_1}
+
+proc skew_arrival {iterm} {
+  set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  if {$pin eq ""} {
+    return ""
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc skew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc skew_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Collect each sink of a clock with its arrival and the tree nodes above it
+proc skew_sinks {clock} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && (![$master isSequential] || [string match sg13g2_slgcp* [$master getName]])} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins -quiet [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      if {$pin eq ""} continue
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
+      set time [skew_arrival $iterm]
+      if {$time eq ""} continue
+      set chain {}
+      set net [$iterm getNet]
+      while {[set driver [skew_driver $net]] ne ""} {
+        set node [$driver getInst]
+        lappend chain [$node getName]
+        set input [skew_input $node]
+        if {$input eq ""} break
+        set net [$input getNet]
+      }
+      lappend sinks [list $time $chain]
+    }
+  }
+  return $sinks
+}
+
+# Spread of the sinks, with those below one node shifted
+proc skew_spread {sinks {node ""} {shift 0.0}} {
+  set low 1e9
+  set high -1e9
+  foreach sink $sinks {
+    lassign $sink time chain
+    if {$node ne "" && $node in $chain} {
+      set time [expr {$time + $shift}]
+    }
+    set low [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
+  }
+  return [list $low $high [expr {$high - $low}]]
+}
+
+set block [ord::get_db_block]
+foreach clock {core_clk} {
+  set sinks [skew_sinks $clock]
+  lassign [skew_spread $sinks] low high spread
+  puts [format "slew: %s skew %.3f ns at slow before trimming, %.3f to %.3f ns over %d sinks" $clock $spread $low $high [llength $sinks]]
+
+  # Hang the latest subtree one level higher
+  # Each buffer on the latest sink's chain is tried with its parent's stage
+  # delay taken off its subtree, and the best one is reconnected to the
+  # net above its parent.
+  set latest [lindex [lsort -real -index 0 -decreasing $sinks] 0 1]
+  set best ""
+  set best_spread $spread
+  for {set index 0} {$index + 2 < [llength $latest]} {incr index} {
+    set node [$block findInst [lindex $latest $index]]
+    set parent [$block findInst [lindex $latest [expr {$index + 1}]]]
+    if {![string match sg13g2_buf_* [[$node getMaster] getName]] || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
+    set parent_in [skew_input $parent]
+    set parent_out [$parent findITerm X]
+    set stage_delay [expr {[skew_arrival [skew_input $node]] - [skew_arrival $parent_in]}]
+    lassign [skew_spread $sinks [$node getName] [expr {-$stage_delay}]] trial_low trial_high trial_spread
+    if {$trial_spread < $best_spread - 0.02} {
+      set best [list $node $parent $stage_delay]
+      set best_spread $trial_spread
+    }
+  }
+  if {$best ne ""} {
+    lassign $best node parent stage_delay
+    set above [[skew_input $parent] getNet]
+    set input [skew_input $node]
+    $input disconnect
+    $input connect $above
+    puts [format "slew: %s hung from %s above %s, %.3f ns earlier, %s skew %.3f ns expected" \
+      [$node getName] [$above getName] [$parent getName] $stage_delay $clock $best_spread]
+    set sinks [lmap sink $sinks {
+      lassign $sink time chain
+      if {[$node getName] in $chain} {
+        set time [expr {$time - $stage_delay}]
+      }
+      list $time $chain
+    }]
+  }
+
+  # Delay the clock gate whose subtree holds the earliest sink
+  lassign [skew_spread $sinks] low high spread
+  if {$spread <= $skew_goal} continue
+  set earliest [lindex [lsort -real -index 0 $sinks] 0 1]
+  set gate ""
+  foreach name $earliest {
+    set inst [$block findInst $name]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      set gate $inst
+      break
+    }
+  }
+  if {$gate eq ""} {
+    puts [format "slew: %s earliest sink is below no clock gate, skew %.3f ns expected" $clock $spread]
+    continue
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set gate_box [$gate getBBox]
+  set location [list [expr {[$gate_box xMax] / double([$block getDbUnitsPerMicron]) + 2.0}] \
+    [expr {[$gate_box yMin] / double([$block getDbUnitsPerMicron])}]]
+  set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]_skew_delay
+  insert_buffer -net [get_full_name [get_nets [string map {\\ {}} [$gate_net getName]]]] -buffer_cell [lindex $skew_delay_cells 0] \
+    -buffer_name $name -location $location
+  set created [get_cells -quiet ${name}*]
+  if {[llength $created] != 1} {
+    error "slew: found [llength $created] cells named $name after inserting it"
+  }
+  set delay_inst [$block findInst [get_full_name $created]]
+  foreach iterm [$delay_inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+  set best_cell ""
+  set best_spread $spread
+  foreach cell $skew_delay_cells {
+    replace_cell $created $cell
+    set trial [skew_spread [skew_sinks $clock]]
+    puts [format "slew: %s behind %s gives %s skew %.3f ns" $cell [$gate getName] $clock [lindex $trial 2]]
+    if {[lindex $trial 2] < $best_spread} {
+      set best_cell $cell
+      set best_spread [lindex $trial 2]
+    }
+  }
+  if {$best_cell eq ""} {
+    error "slew: no delay cell behind [$gate getName] narrows $clock skew"
+  }
+  replace_cell $created $best_cell
+  puts [format "slew: %s (%s) behind %s, %s skew %.3f ns expected" $name $best_cell [$gate getName] $clock $best_spread]
+}
+
+# Repair slew, capacitance and fanout
 end_sram_inputs slew 1e9 $sram_slew_target
 repair_design
 
