@@ -44,9 +44,9 @@ of 3,900.96 x 1,315.44 um became a limit of the specification. Chip
 integration holds the abstract of that outline, so the floorplan now places
 the frozen core and stops unless the cells and macros fill it to 52%
 within 1 point, the tolerance of the floorplan check. With the present RTL
-the floorplan counts RUN14 um2 of cells at scan-flop area (RUN14 flops and
-RUN14 tie loads) and 1,679,083 um2 of macros, which fill RUN14% of the
-5,016,943 um2 core after scan replacement (runs, RUN14).
+the floorplan counts 967,108 um2 of cells at scan-flop area (9,555 flops and
+11,078 tie loads) and 1,679,083 um2 of macros, which fill 52.75% of the
+5,016,943 um2 core after scan replacement (runs, Release 1.4 run).
 
 The macro sizes come from the kit's LEF files:
 
@@ -1362,6 +1362,21 @@ that margin to -0.091 ns at slow once the changed nets were routed and
 extracted. Only new and resized cells are legalized, the changed nets lose
 their wires and are routed again, and antenna repair and fill follow as in
 the repair stage.
+
+Before those repairs the stage trims the ``core_clk`` skew on the
+extracted tree, because the tree stage judges skew on placement estimates
+and the routed tree can differ from them by a fifth of a nanosecond. In
+the build of release 1.4 the tree stage read 0.620 ns at slow and the
+routed database 0.780 ns (runs, Release 1.4 run). Two edits are made, each
+only when the extracted arrivals show that it narrows the spread. The
+subtree that holds the latest sink is hung one level higher, onto the net
+above its parent buffer, which takes the parent's stage delay off all its
+sinks. The clock gate above the earliest sink then gets a delay cell on
+its output, the one of ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_2``,
+``sg13g2_buf_4`` and ``sg13g2_dlygate4sd2_1`` that narrows the spread
+most. Both edits keep every sink on its leaf net, and the changed nets are
+routed again with the stage's other changes. The stage stops if no delay
+cell narrows the spread.
 
 Clock pins are no longer buffered here. An earlier version of the stage
 put an ``sg13g2_buf_8`` in front of every register clock pin over 0.15 ns

@@ -186,9 +186,10 @@ The specification's 3% static IR drop per rail is split between the chip
 and the block, because their drops add. The block keeps its own drop
 within 1.0% of the supply, measured from those landing points. Your grid
 must hold every landing point within the remaining 2.0%, at the block's
-power. The sign-off of release 1.4 measured RUN14 mW for the block in the
-sustained workload at the slow corner, and a worst drop of RUN14% inside
-it (runs, RUN14). The ECO revision read RUN14 mW and RUN14% of drop.
+power. The sign-off of release 1.4 measured 75.43 mW for the block in the
+sustained workload at the slow corner, and a worst drop of 0.101% inside
+it (runs, Release 1.4 run). The ECO revision read 75.45 mW and the same
+drop.
 
 Fill
 ----
@@ -328,7 +329,7 @@ with the two revised budgets, and is read and written the same way.
 Release 1.4
 -----------
 
-Release 1.4 is built from commit COMMIT14 and ships ``xsenc`` and
+Release 1.4 is built from commit c61ab95 and ships ``xsenc`` and
 ``xsenc_eco``, both rebuilt from one RTL. It changes the colour transform
 to the standard's full Star-Tetrix.
 
@@ -370,10 +371,10 @@ For software:
 
 For chip integration the outline, ports, pins, pin order, supply pins,
 port budgets and clock windows are intended to stay those of release 1.3,
-because the floorplan and pin scripts are unchanged. The comparison of the
-pins (name, layer and box) and the die area with release 1.3's is in
-RUN14. The netlists, Liberty models, SPEF, GDS and LEF change, and are
-handed over from ``build/xsenc/views`` and ``build/xsenc_eco/views``.
+because the floorplan and pin scripts are unchanged. The LEF abstracts of
+both levels are byte for byte those of release 1.3 (runs, Release 1.4
+run). The netlists, Liberty models, SPEF and GDS change, and are handed
+over from ``build/xsenc/views`` and ``build/xsenc_eco/views``.
 
 
 Release 1.3

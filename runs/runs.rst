@@ -129,4 +129,10 @@ empty build folder;              levels,    view)
 full recording                   every
 sign-offs; core_clk              check
 skew 0.477 ns)
+release 1.4 (full      c61ab95   sign-off   setup +0.441    0            +0.051   0         0      1,155,747 cell    Release 1.4 run
+transform; first                 of both    (sign-off                    at fast                   
+route 0.780 ns of                levels,    view)
+core_clk skew, then              every
+the slew stage's                 check
+trim: 0.504 ns)
 =====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================
