@@ -315,8 +315,11 @@ sends the trailing passes. Each is a line of ``W / 2`` pad beats marked odd,
 and it starts when the timer has reached 2,200 cycles after the first beat
 of the odd row or trailing pass before it. With ``F`` row pairs sent, passes
 ``F`` to ``min(F + 3, P + 1)`` run, up to four, so a complete frame takes
-two. Their spacing keeps the row-pair period that the units behind the
-lifting expect.
+two. ``pix_in`` keeps the number ``m = P - F`` of row pairs missing and
+counts the passes sent, so pass ``F + k`` is a pad pair while ``k < m``,
+the bottom pass at ``k = m`` and the one beyond at ``k = m + 1``, and the
+last of ``min(m + 2, 4)`` passes ends the frame. Their spacing keeps the
+row-pair period that the units behind the lifting expect.
 
 ``in_frame`` is high from the accepted rising edge until the last beat of
 the last trailing pass. At that beat, or as soon as the frame ends when no
