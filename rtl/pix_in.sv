@@ -168,7 +168,10 @@ module pix_in (
   assign cut_short = copying & ~sample_line;
 
   // Pad a short line, then an odd final row, after the frame ends
-  assign pad_line_begins = frame_closing & ~tail_active & ~emit_active & line_count[0];
+  // The pad line is a pass of its own, so it waits for the pass timer like
+  // a trailing pass. An odd row may end just before the last even row, and
+  // the units behind the lifting take one pass per row-pair period.
+  assign pad_line_begins = frame_closing & ~tail_active & ~emit_active & line_count[0] & pass_due;
   assign pad_beat = cut_short | emit_pad | pad_line_begins | tail_begins;
   assign emit_beat = copy_beat | pad_beat;
   assign emit_first = take_line | pad_line_begins | tail_begins;
@@ -188,9 +191,10 @@ module pix_in (
   assign tail_ends = tail_line & emit_last & (tails_sent == tails_last);
   assign frame_done = (lines_done & (line_count == 12'd0)) | tail_ends;
 
+  // Start with the timer run out, since no pass comes before the first
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n)
-      pass_timer <= 12'd0;
+      pass_timer <= PASS_PERIOD - 12'd1;
     else if (emit_first & (line_count[0] | tail_begins))
       pass_timer <= 12'd0;
     else if (~pass_due)
