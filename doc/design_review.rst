@@ -728,10 +728,13 @@ has too.
        pairs fired, and without assertions precinct 0 was lost. The pad
        line starts as soon as ``pix_fval`` falls, not a row-pair period
        after the odd row before.
-     - None in this release. Holding the pad line until ``pix_in``'s pass
-       timer runs out would fix it and raise the short-frame blanking
-       figure.
-     - Open. The review's simulation only.
+     - Closed in release 1.5. The pad line waits for ``pix_in``'s pass
+       timer, 2,200 cycles after the first beat of the odd row before, and
+       the specification adds a short-frame blanking rule counted from the
+       last odd row (row R15-1).
+     - Bench run ``frame_size``: short frames that end on an even row with
+       the odd rows early, in the middle and late in the period, at widths
+       from 64 to 2,048.
    * - R14-5
      - low
      - Even rows every 2,200 cycles with two odd rows 86 cycles apart
@@ -780,3 +783,44 @@ has too.
      - The floorplan stage's guard and the floorplan check (runs, Release
        1.4 run).
 
+
+Findings of release 1.5
+-----------------------
+
+Release 1.5 holds the pad line of a short frame until a row-pair period
+after the pass before it. The rows below were found by working cases
+through the change in the specification and in simulations of the whole
+block. No reviewer outside the change read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R15-1
+     - medium
+     - A short frame of WIDTH 64 whose last odd row ends just before its
+       last even row has its pad line up to 2,200 - W cycles after
+       ``pix_fval`` falls, once the pad line waits. With four trailing
+       passes the frame then ends up to about 10,980 cycles after the fall, so a
+       frame at the earlier short-frame minimum of 8,842 cycles is skipped.
+     - The specification adds a second rule: the next frame starts at
+       least 11,010 + ``W/2`` cycles after the first sample of the short
+       frame's last odd row.
+     - Bench run ``frame_size``: short frames followed at exactly the
+       minimum blanking, and the vector generator's check of every
+       frame's blanking against both rules.
+   * - R15-2
+     - low
+     - At the minimum blanking the first odd row of the next frame can
+       follow the previous frame's last trailing pass by about ``W``
+       cycles, less than ``PMIN``, and the block cannot delay a sensor row.
+     - None needed. Passes 0 and 1 of a frame send no precinct, so the
+       units behind the colour transform see the next precinct two
+       row-pair periods after pass 0.
+     - Bench run ``workload``, three frames of 1,920 x 20 at 4,410 cycles
+       of blanking.

@@ -187,9 +187,12 @@ filler. The coder has then handed the precinct's last word, with ``EOC``,
 to the packer, and up to the whole FIFO of the frame's words can still be
 waiting for the stream. The last precinct of a complete frame leaves the
 colour transform in the frame's second trailing pass, which starts 4,400
-core cycles after the frame's last line (specification, section
-Throughput and blanking). The coder finishes it within 4,400 core cycles
-after that pass starts, in about 3,500 at ``WIDTH`` 1,920. The event
+core cycles after the first sample of the frame's last line, or 2,200
+after ``pix_fval`` falls if that is later (specification, section
+Throughput and blanking). The last coded precinct of a short frame leaves
+in its last trailing pass, timed as in Samples below. The coder finishes
+the precinct within 4,400 core cycles after that pass starts, in about
+3,500 at ``WIDTH`` 1,920. The event
 reaches STATUS within four ``axil_clk`` cycles, as the other events do,
 and raises ``irq`` while ``IRQEN`` bit 8 is set. Set wins over a clearing
 write in the same cycle. The outcome for each kind of frame is below.
@@ -251,8 +254,17 @@ sample of that row is at the pins. At ``WIDTH`` 1,920 the coder starts the
 segment about 1,930 core cycles after that sample (microarchitecture,
 section Schedule of one precinct), and the segment leaves ``m_axis`` as
 soon as the words ahead of it in the FIFO have been taken. The last two
-precincts of a complete frame come from its trailing passes, 2,200 and
-4,400 core cycles after the first sample of its last line.
+precincts of a complete frame come from its trailing passes. These start
+2,200 and 4,400 core cycles after the first sample of its last line, or,
+if ``pix_fval`` falls later, at the fall and 2,200 cycles after it.
+
+A short frame that ends on an even row is completed by its pad line, which
+starts when the padding of that row is done, but not before 2,200 core
+cycles after the first sample of the frame's last odd row. Its trailing
+passes follow the pad line 2,200 cycles apart, and ``IN_FRAME`` falls
+after the last one. Its precincts therefore leave the colour transform
+one pass per 2,200 cycles from the pad line on, whatever the place of
+the odd rows in the row-pair period.
 
 
 Stream

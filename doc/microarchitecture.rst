@@ -284,8 +284,8 @@ samples are copied one beat per cycle. After the ``W / 2``-th beat the
 rest of the line is ignored, and if it ends earlier, pad beats
 (``0x800800``) continue without a gap up to ``W / 2``. The line count
 rises on the last beat of each line. When ``pix_fval`` falls with an odd
-line count, a pad line follows as soon as the padding of the last line is
-done.
+line count, a pad line follows once the padding of the last line is done
+and the pass timer (see `Trailing passes`_) has run out.
 
 Two lines may follow each other in the beat stream with no idle cycle, when
 a sensor line starts in the cycle after the last pad beat of the one
@@ -308,8 +308,11 @@ Trailing passes
 The colour transform sends precinct ``t - 2`` in pass ``t``, so the
 precincts of the last two row pairs received come out of passes that carry
 no samples, and in a short frame so do the two after them. A pass timer
-restarts with the first beat of every odd row and of every trailing pass,
-and holds once it has counted 2,200 cycles. Once ``pix_fval`` has fallen and
+restarts with the first beat of every odd row, pad line and trailing pass,
+and holds once it has counted 2,200 cycles. It leaves reset run out,
+because no pass comes before the first. The pad line waits for it, since
+the sensor's last odd row can end just before its last even row starts.
+Once ``pix_fval`` has fallen and
 every line of the frame has been sent, its pad line included, ``pix_in``
 sends the trailing passes. Each is a line of ``W / 2`` pad beats marked odd,
 and it starts when the timer has reached 2,200 cycles after the first beat
@@ -710,8 +713,8 @@ the largest in a sweep of 44 widths in the unit tests, 231 at ``W`` =
 1,920). The next ``quad_first`` must come after it, and both ``dwt53``
 and ``cg_gather`` assert this. The specification's row-pair period of at
 least 2,200 cycles guarantees it when the odd rows follow each other at
-that period too, and the trailing passes keep the same 2,200 cycles after
-the last odd row. A quad stream lasts at most 1,024 cycles, which leaves
+that period too, and the pad line and the trailing passes keep the same
+2,200 cycles after the pass before them. A quad stream lasts at most 1,024 cycles, which leaves
 at least 1,176 cycles between the last quad of one pass and the first of
 the next. The quad stream itself has no gaps, which ``dwt53`` also
 asserts. A core reset leaves all three units idle, and the next

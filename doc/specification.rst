@@ -509,9 +509,10 @@ Frame end
 ``axil_clk`` cycles after the coder finishes the frame's last precinct,
 whether it coded that precinct, dropped it after an overrun or a link
 reset, or coded it as filler. The last precinct of a complete frame comes
-out of its second trailing pass (see `Trailing passes`_), so the event
-follows the frame's last line by 4,400 core cycles and the coding of that
-precinct. A frame whose start was skipped never sets it, and neither
+out of its second trailing pass (see `Trailing passes`_), which starts
+4,400 core cycles after the first sample of the frame's last line, or
+2,200 after ``pix_fval`` falls if that is later. The event follows that
+pass by the coding of the precinct. A frame whose start was skipped never sets it, and neither
 does a frame that a core reset abandons. The interface description,
 section Frame done, gives each case.
 
@@ -543,10 +544,13 @@ transform during the odd row of row pair ``k + 2``, 20 core cycles behind
 the samples of that row at the pins. At 1080p100 this is two row-pair
 periods (4,400 core cycles) after the odd row of row pair ``k`` itself.
 
-Once the frame's rows are in, with its pad line if it needs one, the
-encoder runs trailing passes. A trailing pass is a line of pad beats on the
-odd row, and it starts 2,200 core cycles after the first beat of the odd
-row or trailing pass before it. With ``F`` row pairs received (``F`` of 1
+Once ``pix_fval`` has fallen and the frame's rows are in, with its pad line
+if it needs one, the encoder runs trailing passes. A trailing pass is a line
+of pad beats on the odd row. The pad line is a pass too, and so that the
+units behind the colour transform get one pass per row-pair period, the pad
+line and every trailing pass start 2,200 core cycles after the first beat
+of the odd row, pad line or trailing pass before it, or at once when that
+time has passed. With ``F`` row pairs received (``F`` of 1
 or more), passes ``F`` to ``min(F + 3, P + 1)`` run. Passes ``F`` to
 ``P - 1`` of a short frame carry rows of 2048, pass ``P`` applies the
 mirror below the last row and pass ``P + 1`` sends the last precinct. A
@@ -579,7 +583,12 @@ short                     8,810 + ``W/2``  after an even last row, a pad line an
 
 A last line that is shorter than ``WIDTH`` is padded before the trailing
 passes start, so the minimum grows by ``(W - n) / 2`` cycles for a last
-line of ``n`` samples. The figures assume that no filler precinct is
+line of ``n`` samples. The pad line also waits 2,200 cycles from the last
+odd row, which can end just before the last even row starts. The next
+frame must therefore also start at least 11,010 + ``W/2`` cycles after
+the first sample of a short frame's last odd row. With the odd row 1,100
+cycles before the even row, as at 1080p100, this rule is the larger one,
+and it asks for 9,910 cycles after the last even row ends, at any width. The figures assume that no filler precinct is
 owed when the next frame starts. The fillers of a short frame are coded
 after its last coded precinct, one as soon as the FIFO has room for a
 segment, so their time depends on the budget and on the link, and a frame
