@@ -708,20 +708,57 @@ module xsenc_tb;
 
   // Frame timing
   localparam int PASS_CYCLES = 2200;
+  localparam int PASS_DELAY = 8;
+
+  function automatic longint later(longint first, longint second);
+    return first > second ? first : second;
+  endfunction
+
+  // Count the rows of a frame and find the sensor line of one of them. A line that starts less than
+  // WIDTH / 2 cycles after the row before it starts while that row is padded, and is dropped.
+  function automatic int frame_rows(int frame, int row, output int line);
+    int rows;
+    longint start;
+    longint kept_start;
+    rows = 0;
+    kept_start = 0;
+    line = -1;
+    for (int sensor = 0; sensor < record(frame, 1) && rows < record(frame, 14); sensor++) begin
+      start = longint'(mem[record(frame, 2) + 3 * sensor]);
+      if (rows == 0 || start >= kept_start + longint'(record(frame, 13) / 2)) begin
+        if (rows == row)
+          line = sensor;
+        rows++;
+        kept_start = start;
+      end
+    end
+    return rows;
+  endfunction
 
   function automatic int taken_lines(int frame);
-    return record(frame, 1) < record(frame, 14) ? record(frame, 1) : record(frame, 14);
+    int line;
+    return frame_rows(frame, -1, line);
+  endfunction
+
+  function automatic int row_line(int frame, int row);
+    int line;
+    void'(frame_rows(frame, row, line));
+    return line;
+  endfunction
+
+  function automatic longint row_start(int frame, int row);
+    return frame_start_cycle[frame] + longint'(mem[record(frame, 2) + 3 * row_line(frame, row)]);
   endfunction
 
   function automatic int quiet_line(int frame);
-    return taken_lines(frame) > 0 ? taken_lines(frame) - 1 : 0;
+    return taken_lines(frame) > 0 ? row_line(frame, taken_lines(frame) - 1) : 0;
   endfunction
 
   // Take the fall of pix_fval as the last line of a frame that sends none
   function automatic longint last_line_start(int frame);
     if (taken_lines(frame) == 0)
       return frame_start_cycle[frame] + longint'(record(frame, 3));
-    return frame_start_cycle[frame] + longint'(mem[record(frame, 2) + 3 * quiet_line(frame)]);
+    return row_start(frame, taken_lines(frame) - 1);
   endfunction
 
   function automatic longint last_line_end(int frame);
@@ -730,27 +767,42 @@ module xsenc_tb;
     return last_line_start(frame) + longint'(mem[record(frame, 2) + 3 * quiet_line(frame) + 1] / 2);
   endfunction
 
-  // Find the start of the last trailing pass, counting from the last odd row or the pad line
+  // Find the start of the last trailing pass
   // A complete frame gets passes P and P + 1. A short frame with F row pairs gets passes F to
-  // min(F + 3, P + 1). The pad line of an odd line count starts a few cycles after pix_fval falls.
+  // min(F + 3, P + 1). The pad line of an odd row count and every trailing pass start a row-pair period
+  // after the odd row, pad line or pass before, and none before pix_fval falls. The pad line also waits
+  // for the padding of the last row. delay is the block's own delay in seeing the fall and the end of the
+  // padding: PASS_DELAY for the latest start, 0 for the earliest.
   // A frame with no line runs no pass, and its fillers are requested as soon as pix_fval falls.
-  function automatic longint last_pass_start(int frame);
+  function automatic longint last_pass_start(int frame, int delay);
+    int rows;
     int pairs;
     int received;
     int last_pass;
-    longint odd_start;
-    if (taken_lines(frame) == 0)
-      return frame_end_cycle[frame] + 8;
+    longint fall;
+    longint pass;
+    rows = taken_lines(frame);
+    fall = frame_end_cycle[frame] + longint'(delay);
+    if (rows == 0)
+      return fall;
     pairs = record(frame, 14) / 2;
-    received = (taken_lines(frame) + 1) / 2;
-    odd_start = taken_lines(frame) % 2 ? frame_end_cycle[frame] + 8 : last_line_start(frame);
+    received = (rows + 1) / 2;
+    if (rows % 2) begin
+      pass = later(fall, row_start(frame, rows - 1) + longint'(record(frame, 13) / 2 + delay));
+      if (rows > 1)
+        pass = later(pass, row_start(frame, rows - 2) + longint'(PASS_CYCLES));
+    end else begin
+      pass = row_start(frame, rows - 1);
+    end
     last_pass = received + 3 < pairs + 1 ? received + 3 : pairs + 1;
-    return odd_start + longint'(PASS_CYCLES) * longint'(last_pass - received + 1);
+    for (int k = received; k <= last_pass; k++)
+      pass = later(pass + longint'(PASS_CYCLES), fall);
+    return pass;
   endfunction
 
   // Allow the coder the last precinct until its bank would be written again, two passes on
   function automatic longint coder_deadline(int frame);
-    return last_pass_start(frame) + 2 * PASS_CYCLES;
+    return last_pass_start(frame, PASS_DELAY) + 2 * PASS_CYCLES;
   endfunction
 
   // Check and clear the sticky events of a frame
@@ -2432,6 +2484,55 @@ module xsenc_tb;
     check_frames(3);
   endtask
 
+  // Check that a frame is still in progress shortly before its last trailing pass can start, and that its
+  // FRAME_DONE is not set, since its last coded precinct leaves the colour transform in that pass. Check
+  // that it has ended once that pass has been sent, where the blanking leaves time for the read.
+  task automatic check_last_pass(int frame);
+    logic [31:0] state;
+    logic [31:0] status;
+    longint pass;
+    longint sent;
+    longint finish;
+    bit judged;
+    pass = last_pass_start(frame, 0);
+    core_wait_until(pass - 400);
+    judged = done_frame == frame;
+    read_reg(REG_STATE, state);
+    read_reg(REG_STATUS, status);
+    judged = judged && done_frame == frame;
+    if (core_cycle >= pass) begin
+      fail($sformatf("frame %0d: STATE read at core cycle %0d, too late for the last trailing pass at %0d",
+                     frame, core_cycle, pass));
+      return;
+    end
+    if (judged)
+      progress($sformatf("frame %0d: STATE %0h and STATUS %03h %0d core cycles before its last trailing pass",
+                         frame, state, status, pass - core_cycle));
+    else
+      progress($sformatf("frame %0d: STATE %0h %0d core cycles before its last trailing pass, FRAME_DONE not judged",
+                         frame, state, pass - core_cycle));
+    if (!state[STATE_IN_FRAME])
+      fail($sformatf("frame %0d: STATE.IN_FRAME 0 before the last trailing pass, due at core cycle %0d (%0d after pix_fval fell)",
+                     frame, pass, pass - frame_end_cycle[frame]));
+    if (judged && status[ST_FRAME_DONE])
+      fail($sformatf("frame %0d: STATUS.FRAME_DONE set before the last trailing pass", frame));
+
+    // Read STATE after the last pass only where the read ends well before the next frame starts
+    sent = last_pass_start(frame, PASS_DELAY) + longint'(record(frame, 13) / 2 + 100);
+    finish = frame_end_cycle[frame] + longint'(record(frame, 4));
+    if (sent + 400 >= finish)
+      return;
+    core_wait_until(sent);
+    read_reg(REG_STATE, state);
+    progress($sformatf("frame %0d: STATE %0h %0d core cycles after its last trailing pass was due", frame, state,
+                       core_cycle - last_pass_start(frame, PASS_DELAY)));
+    if (state[STATE_IN_FRAME])
+      fail($sformatf("frame %0d: STATE.IN_FRAME still 1 after the last trailing pass, due by core cycle %0d",
+                     frame, last_pass_start(frame, PASS_DELAY)));
+    if (core_cycle >= finish)
+      fail($sformatf("frame %0d: STATE read after the blanking ended", frame));
+  endtask
+
   // Line and frame lengths, filler, skipped frames
   task automatic test_frame_size();
     logic [31:0] state;
@@ -2512,9 +2613,24 @@ module xsenc_tb;
     progress($sformatf("STATE %0h 64 cycles after the frame with no line ended", state));
     if (state[STATE_IN_FRAME])
       fail($sformatf("STATE %0h: IN_FRAME still set 64 cycles after a frame with no line ended", state));
-    blanking(10, 1'b0);
+    blanking(10, 1'b1);
+
+    // Time the pad line and the trailing passes from the last odd row, with the odd rows early, in the middle
+    // and late in the row-pair period, and start each next frame at the blanking of the frame's record
+    progress("pad line a row-pair period after the last odd row");
+    for (int frame = 11; frame < frame_count; frame++) begin
+      drive_frame(frame);
+      fork
+        blanking(frame, 1'b1);
+        check_last_pass(frame);
+      join
+    end
     wait_stream_done(20000);
     done_finish();
+    for (int frame = 11; frame < frame_count; frame++)
+      if (frame_result[frame] != RESULT_WHOLE)
+        fail($sformatf("frame %0d: result %0d with %0d of %0d segments, expected the whole frame", frame,
+                       frame_result[frame], received_segments[frame], record(frame, 6)));
     progress($sformatf("short frame with an overrun kept %0d of %0d segments", received_segments[8], record(8, 6)));
     if (frame_result[8] != RESULT_ENDED || received_segments[8] != 1)
       fail($sformatf("short frame with an overrun: result %0d with %0d segments, expected precinct 0 alone",

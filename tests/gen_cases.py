@@ -35,8 +35,11 @@ BACK_PORCH = 20
 VBLANK = 4800
 VBLANK_MIN = 4410
 VBLANK_MIN_SHORT = 8810
+VBLANK_MIN_ODD_ROW = 11010
 VBLANK_MIN_ONE_PAIR = 8000
 VBLANK_ONE_PAIR = 8400
+PASS_PERIOD = 2200
+PASS_DELAY = 8
 
 FLAG_CODED = 1
 FLAG_DISABLED = 2
@@ -47,8 +50,8 @@ OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'cases')
 
 class Frame:
     def __init__(self, width, height, budget, cfa=0, gains=None, prios=None,
-                 lines=None, starts=None, dropped=(), vblank=None,
-                 disabled=False, skipped=False):
+                 lines=None, starts=None, dropped=(), fval_high=None, vblank=None,
+                 below_minimum=False, disabled=False, skipped=False):
         self.width = width
         self.height = height
         self.budget = budget
@@ -58,9 +61,11 @@ class Frame:
         self.lines = lines
         self.starts = starts
         self.dropped = set(dropped)
+        self.fval_high = fval_high
         if vblank is None:
             vblank = VBLANK_ONE_PAIR if height == 2 else VBLANK
         self.vblank = vblank
+        self.below_minimum = below_minimum
         self.disabled = disabled
         self.skipped = skipped or disabled
 
@@ -149,13 +154,11 @@ def encode(frame):
     if frame.dropped:
         events.add('LINE_DROPPED')
     segments = []
-    short = False
     if not frame.skipped:
         rows, filler_from, enforce_events = model.enforce_frame(kept, settings)
         segments, records, code_events = model.encode_frame_info(rows, settings, filler_from)
         events |= enforce_events | (code_events - {'FRAME_DONE'})
         check_decoder(segments, settings, rows, records, filler_from)
-        short = filler_from is not None
 
         # Check that an overrun keeps whole leading segments
         if len(segments) > 2 and model.first_filler(filler_from, len(segments)) > 2:
@@ -165,7 +168,7 @@ def encode(frame):
     status = 0
     for name in events:
         status |= 1 << model.STATUS_BITS[name]
-    return segments, settings.effective_budget(), status, stored_budget, short
+    return segments, settings.effective_budget(), status, stored_budget
 
 
 def check_decoder(segments, settings, rows, records, filler_from):
@@ -182,8 +185,44 @@ def check_decoder(segments, settings, rows, records, filler_from):
         assert decoded['rows'] == rows, 'lossless frame does not decode to its rows'
 
 
-def vblank_min(frame, short):
-    least = VBLANK_MIN_SHORT + frame.width // 2 if short else VBLANK_MIN
+def default_starts(lines):
+    return [FRONT_PORCH + LINE_PERIOD * k for k in range(len(lines))]
+
+
+def frame_starts(frame):
+    return frame.starts or default_starts(frame.lines)
+
+
+def fval_cycles(frame):
+    starts = frame_starts(frame)
+    last_end = max(s + (len(line) + 1) // 2 for s, line in zip(starts, frame.lines)) if frame.lines else 0
+    if frame.fval_high is None:
+        return last_end + BACK_PORCH
+    assert frame.fval_high >= last_end, 'pix_fval falls before the last line ends'
+    return frame.fval_high
+
+
+def taken_rows(frame):
+    # Return (start, samples) of each line that becomes a row of the frame
+    starts = frame_starts(frame)
+    rows = [(s, len(line)) for k, (s, line) in enumerate(zip(starts, frame.lines)) if k not in frame.dropped]
+    return rows[:frame.height]
+
+
+def vblank_min(frame):
+    rows = taken_rows(frame)
+    short = len(rows) < frame.height
+    half = frame.width // 2
+    least = VBLANK_MIN_SHORT + half if short else VBLANK_MIN
+
+    # Add the padding of a short last line, which comes before the trailing passes
+    if rows:
+        least += (frame.width - min(rows[-1][1], frame.width)) // 2
+
+    # Start the next frame late enough after the last odd row of a short frame
+    odd = [start for k, (start, _) in enumerate(rows) if k % 2]
+    if short and odd:
+        least = max(least, odd[-1] + VBLANK_MIN_ODD_ROW + half - fval_cycles(frame))
 
     # Keep the settings of a one-pair frame until its coder starts, after the trailing passes
     if frame.height == 2:
@@ -191,8 +230,30 @@ def vblank_min(frame, short):
     return least
 
 
-def default_starts(lines):
-    return [FRONT_PORCH + LINE_PERIOD * k for k in range(len(lines))]
+def passes_end(frame):
+    """Return the cycle after pix_fval falls at which the frame's last pass has ended.
+
+    The pad line follows the padding of the last row and the last odd row by
+    a row-pair period, and every trailing pass follows the pass before by
+    one, none before pix_fval falls. Each start is taken PASS_DELAY cycles
+    late, to cover the block's own delay.
+    """
+    rows = taken_rows(frame)
+    fall = fval_cycles(frame)
+    half = frame.width // 2
+    pairs = frame.height // 2
+    received = (len(rows) + 1) // 2
+    if not rows:
+        return 0
+    if len(rows) % 2:
+        start = max(fall, rows[-1][0] + half) + PASS_DELAY
+        if len(rows) > 1:
+            start = max(start, rows[-2][0] + PASS_PERIOD + PASS_DELAY)
+    else:
+        start = rows[-1][0]
+    for _ in range(received, min(received + 3, pairs + 1) + 1):
+        start = max(start + PASS_PERIOD, fall + PASS_DELAY)
+    return start + half - fall
 
 
 def build(name, frames):
@@ -201,15 +262,18 @@ def build(name, frames):
     words += [0] * (RECORD_WORDS * len(frames))
     print(f'case {name}: {len(frames)} frames', flush=True)
     for index, frame in enumerate(frames):
-        segments, budget, status, stored_budget, short = encode(frame)
+        segments, budget, status, stored_budget = encode(frame)
 
-        # Allow a blanking below the minimum only where the next frame is to be skipped
-        if not frame.skipped and frame.vblank < vblank_min(frame, short):
-            assert index + 1 < len(frames) and frames[index + 1].skipped, f'frame {index}: blanking below the minimum'
+        # Allow a blanking below the minimum only where the next frame is to be skipped, or where the
+        # frame runs fewer trailing passes than the minimum counts and the next one starts well after them
+        least = vblank_min(frame)
+        if not frame.skipped and frame.vblank < least:
+            skipped_next = index + 1 < len(frames) and frames[index + 1].skipped
+            after_passes = frame.below_minimum and frame.vblank >= passes_end(frame) + 1000
+            assert skipped_next or after_passes, f'frame {index}: blanking {frame.vblank} below the minimum {least}'
 
-        starts = frame.starts or default_starts(frame.lines)
-        last_end = max(s + (len(line) + 1) // 2 for s, line in zip(starts, frame.lines)) if frame.lines else 0
-        fval_cycles = last_end + BACK_PORCH
+        starts = frame_starts(frame)
+        fval = fval_cycles(frame)
 
         # Write the sensor lines and their beats
         line_table = len(words)
@@ -228,7 +292,7 @@ def build(name, frames):
         flags = (0 if frame.skipped else FLAG_CODED)
         flags |= FLAG_DISABLED if frame.disabled else 0
         flags |= FLAG_SKIPPED if frame.skipped else 0
-        record = [flags, len(frame.lines), line_table, fval_cycles, frame.vblank, stream,
+        record = [flags, len(frame.lines), line_table, fval, frame.vblank, stream,
                   len(segments), budget, status,
                   frame.width, frame.height, frame.cfa, frame.budget,
                   frame.width, frame.height, stored_budget]
@@ -314,6 +378,21 @@ def backpressure():
     return [Frame(1024, 10, 400, gains=TYPICAL_GAINS, lines=natural(1024, 10, 700 + k)) for k in range(3)]
 
 
+def paired_starts(count, odd_offset, front=FRONT_PORCH):
+    # Start even rows a row-pair period apart and each odd row odd_offset cycles after its even row
+    return [front + PASS_PERIOD * (k // 2) + (k % 2) * odd_offset for k in range(count)]
+
+
+def early_offset(width):
+    # Start the odd row two cycles after its even row ends
+    return width // 2 + 2
+
+
+def late_offset(width):
+    # End the odd row 11 cycles before the next even row starts
+    return PASS_PERIOD - 11 - width // 2
+
+
 def frame_size():
     width = 256
     frames = []
@@ -338,7 +417,9 @@ def frame_size():
 
     # A short frame owes filler precincts, so the next frame is skipped whole
     # The next frame starts just after the trailing passes, while the fillers are still owed.
-    frames.append(Frame(width, 12, 600, lines=natural(width, 3, 830), vblank=VBLANK_MIN_SHORT + width // 2 + 400))
+    frame = Frame(width, 12, 600, lines=natural(width, 3, 830))
+    frame.vblank = vblank_min(frame) + 400
+    frames.append(frame)
     frames.append(Frame(width, 8, 80, lines=natural(width, 8, 840), skipped=True))
     frames.append(Frame(width, 8, 80, lines=natural(width, 8, 850)))
 
@@ -353,6 +434,32 @@ def frame_size():
 
     # A frame with no line is all filler and runs no trailing pass
     frames.append(Frame(width, 4, 80, lines=[], vblank=VBLANK_MIN_SHORT + width // 2))
+
+    # Seven lines of eight, the odd rows ending 11 cycles before the next even row and pix_fval falling two
+    # cycles after the last beat. The pad line waits a row-pair period after row 5. The frame runs two
+    # trailing passes, so the next frame, 9,000 cycles after the fall, follows them by about 2,400 cycles,
+    # below the short-frame minimum that counts four.
+    starts = paired_starts(7, late_offset(64), front=4)
+    frames.append(Frame(64, 8, 42, lines=natural(64, 7, 891), starts=starts, fval_high=6638, vblank=9000,
+                        below_minimum=True))
+    frames.append(Frame(64, 8, 42, lines=natural(64, 8, 892)))
+
+    # Short frames that end on an even row, with the odd rows early, in the middle and late in the period
+    # Each frame is followed at exactly the minimum blanking. Three lines of eight run four trailing passes.
+    for k, (frame_width, height, count, offset, frame_budget) in enumerate((
+            (64, 8, 3, early_offset(64), 60),
+            (2048, 8, 3, late_offset(2048), 700),
+            (64, 8, 3, late_offset(64), 60),
+            (2048, 6, 5, 1100, 700),
+            (2048, 4, 3, early_offset(2048), 700),
+            (64, 6, 3, 1100, 60),
+            (512, 8, 3, 1100, 200),
+            (1280, 8, 7, late_offset(1280), 450))):
+        frame = Frame(frame_width, height, frame_budget, lines=natural(frame_width, count, 893 + k),
+                      starts=paired_starts(count, offset))
+        frame.vblank = vblank_min(frame)
+        frames.append(frame)
+    frames.append(Frame(width, 4, 80, lines=natural(width, 4, 901)))
     return frames
 
 
