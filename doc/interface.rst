@@ -259,8 +259,9 @@ precincts of a complete frame come from its trailing passes. These start
 if ``pix_fval`` falls later, at the fall and 2,200 cycles after it.
 
 A short frame that ends on an even row is completed by its pad line, which
-starts when the padding of that row is done, but not before 2,200 core
-cycles after the first sample of the frame's last odd row. Its trailing
+starts once ``pix_fval`` has fallen and the padding of that row is done,
+but not before 2,200 core cycles after the first sample of the frame's
+last odd row. Its trailing
 passes follow the pad line 2,200 cycles apart, and ``IN_FRAME`` falls
 after the last one. Its precincts therefore leave the colour transform
 one pass per 2,200 cycles from the pad line on, whatever the place of

@@ -525,12 +525,11 @@ starts of two consecutive even rows. The period must be at least
 
 ``PMIN(W) = max(W + 40, 2,200)`` core cycles,
 
-and the odd rows, whose passes feed the units behind the colour transform,
-must start at least ``PMIN`` apart as well. The even-row period alone does
-not bound the time between two passes.
-
-and must also let the link drain a segment: ``BUDGET * 1.01 + 64`` core
-cycles at most, which every legal budget meets within ``PMIN``. At 1080p100
+and it must also let the link drain a segment: ``BUDGET * 1.01 + 64`` core
+cycles at most, which every legal budget meets within ``PMIN``. The odd
+rows, whose passes feed the units behind the colour transform, must start
+at least ``PMIN`` apart as well, because the even-row period alone does
+not bound the time between two passes. At 1080p100
 the raster gives 2,200 cycles per row pair, with 960 cycles of each line
 active, so the encoder keeps up with two samples per cycle.
 
