@@ -231,6 +231,70 @@ foreach clock {core_clk} {
   puts [format "slew: %s (%s) behind %s, %s skew %.3f ns expected" $name $best_cell [$gate getName] $clock $best_spread]
 }
 
+# Move registers off clock nets whose routed wire slows their edge
+# The tree stage judges clock pin slew on placement estimates. In the build
+# of release 1.5 the link_clk register u_out_fifo.segment_last[10] hung on
+# a level-3 net whose route went round u_of0 over 1,114 um, and its clock
+# pin read 0.259 ns of slew at slow on the extracted tree, where every other
+# register read 0.104 ns or less. A register over clock_pin_slew moves to
+# the nearest net within clock_pin_reach that a tree buffer on its own net
+# drives, if that buffer drives fewer than 8 cells and no SRAM port. Where
+# none does, it gets a buffer of its own beside it, fed from the same net,
+# as the leaf buffers on that net are. Either way it takes the next level's
+# arrival and a fresh edge, and the reroute below routes the changed nets.
+set clock_pin_slew 0.12
+set clock_pin_reach 100.0
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set pin [get_pins -quiet [string map {\\ {}} "[$inst getName]/CLK"]]
+  if {$pin eq ""} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_pin_slew} continue
+  set net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance $clock_pin_reach
+  foreach iterm [$net getITerms] {
+    set child [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$child getMaster] getName]]} continue
+    set child_net [[$child findITerm X] getNet]
+    if {$child_net eq "NULL" || [llength [$child_net getITerms]] > 8} continue
+    set drives_sram 0
+    foreach load [$child_net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set drives_sram 1
+      }
+    }
+    if {$drives_sram} continue
+    lassign [$child getLocation] child_x child_y
+    set distance [expr {(abs($child_x - $x) + abs($child_y - $y)) / $microns}]
+    if {$distance < $best_distance} {
+      set best $child_net
+      set best_distance $distance
+    }
+  }
+
+  # Give the register its own buffer where no net below has room near it
+  if {$best eq ""} {
+    set name [string map {. _ \\ {} [ _ ] _ $ _} [$inst getName]]_clock
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set best [odb::dbNet_create $block $name]
+    $best setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $best
+    set best_distance 0.0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "slew: %s moved from %s (%.3f ns of clock slew at slow) to %s, %.0f um from its buffer" \
+    [$inst getName] [$net getName] $slew [$best getName] $best_distance]
+}
+
 # Repair slew, capacitance and fanout
 end_sram_inputs slew 1e9 $sram_slew_target
 repair_design
