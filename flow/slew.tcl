@@ -283,7 +283,7 @@ foreach inst [$block getInsts] {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set best [odb::dbNet_create $block $name]
+    set best [odb::dbNet_create $block ${name}_net]
     $best setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $best
