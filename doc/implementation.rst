@@ -44,9 +44,9 @@ of 3,900.96 x 1,315.44 um became a limit of the specification. Chip
 integration holds the abstract of that outline, so the floorplan now places
 the frozen core and stops unless the cells and macros fill it to 52%
 within 1 point, the tolerance of the floorplan check. With the present RTL
-the floorplan counts 967,108 um2 of cells at scan-flop area (9,555 flops and
-11,078 tie loads) and 1,679,083 um2 of macros, which fill 52.75% of the
-5,016,943 um2 core after scan replacement (runs, Release 1.4 run).
+the floorplan counts 967,028 um2 of cells at scan-flop area (9,555 flops and
+11,078 tie loads) and 1,679,083 um2 of macros, which fill 52.74% of the
+5,016,943 um2 core after scan replacement (runs, Release 1.5 run).
 
 The macro sizes come from the kit's LEF files:
 
@@ -1367,7 +1367,9 @@ Before those repairs the stage trims the ``core_clk`` skew on the
 extracted tree, because the tree stage judges skew on placement estimates
 and the routed tree can differ from them by a fifth of a nanosecond. In
 the build of release 1.4 the tree stage read 0.620 ns at slow and the
-routed database 0.780 ns (runs, Release 1.4 run). Two edits are made, each
+routed database 0.780 ns (runs, Release 1.4 run). In the build of release
+1.5 they read 0.644 ns and 0.435 ns, and the stage made no edit (runs,
+Release 1.5 run). Two edits are made, each
 only when the extracted arrivals show that it narrows the spread. The
 subtree that holds the latest sink is hung one level higher, onto the net
 above its parent buffer, which takes the parent's stage delay off all its
@@ -1378,10 +1380,20 @@ most. Both edits keep every sink on its leaf net, and the changed nets are
 routed again with the stage's other changes. The stage stops if no delay
 cell narrows the spread.
 
-Clock pins are no longer buffered here. An earlier version of the stage
-put an ``sg13g2_buf_8`` in front of every register clock pin over 0.15 ns
-at slow, which edited the built tree after the fact and delayed the sink it
-fixed. The tree stage now moves such sinks (Building the trees).
+The tree stage moves registers that stand far from their driver
+(Building the trees), but it sees placement estimates, not the routed
+wire. In the build of release 1.5 the routed level-3 net of ``link_clk``
+that fed ``u_out_fifo.segment_last[10]`` went round ``u_of0`` over
+1,114 um, and its clock pin read 0.259 ns of slew at slow on the extracted
+tree, against 0.104 ns or less at every other register (runs, Release 1.5
+run). The stage therefore moves each register over 0.12 ns at slow, after
+the trim. It goes to the nearest net within 100 um that a tree buffer on
+its own net drives, if that buffer drives fewer than 8 cells and no SRAM
+port, or else gets an ``sg13g2_buf_4`` of its own beside it, fed from the
+same net. Either way the register takes the next level's arrival, as the
+leaf buffers on its net do. An earlier version of the stage put a buffer
+in front of every register clock pin over 0.15 ns, fed from the pin's own
+leaf net, which delayed the sink by a whole stage below its level.
 
 Open items
 ~~~~~~~~~~

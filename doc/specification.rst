@@ -626,10 +626,10 @@ The first synthesis counted 52,460 logic cells at ``N_CAND`` = 16, so
 ``N_CAND`` is 8, the smallest legal value (runs, First synthesis and the
 choice of N_CAND).
 
-The planned size is corrected to 40,942 logic cells at ``N_CAND`` = 8.
-This is the synthesis of the RTL of release 1.4 by the flow that keeps
+The planned size is corrected to 40,910 logic cells at ``N_CAND`` = 8.
+This is the synthesis of the RTL of release 1.5 by the flow that keeps
 every register's RTL name, counted without buffers and ties in the flow's
-synthesis report ``build/xsenc/synth_report.txt`` (runs, Release 1.4 run). The
+synthesis report ``build/xsenc/synth_report.txt`` (runs, Release 1.5 run). The
 excess over the estimate is register storage. The kit has no flop with an
 enable, so every register that holds its value needs a multiplexer in
 front of its flop. Nothing is padded or cut to reach the estimate. The
@@ -642,24 +642,24 @@ locked limits. The corrected size meets it.
 The table gives each unit's estimate beside its logic cells in the
 synthesis report. The report counts each module with its submodules (the
 SRAM wrappers inside their units) before the netlist is flattened. With
-the three reset synchronizers the units add up to 40,989, and flattening
+the three reset synchronizers the units add up to 40,957, and flattening
 removes logic whose outputs go unused across a module boundary, which
-leaves 40,942.
+leaves 40,910.
 
 ============================  =================  ==================
 unit                          estimate           synthesis
 ============================  =================  ==================
-``pix_in``                    400                872
+``pix_in``                    400                878
 ``line_window``               2,600              2,806
-``star_tetrix``               4,500              3,084
-``dwt53``                     6,000              6,669
-``cg_gather``                 3,500              5,800
+``star_tetrix``               4,500              3,076
+``dwt53``                     6,000              6,671
+``cg_gather``                 3,500              5,813
 ``precinct_buffer``           800                974
 ``band_histogram``            900                649
 ``rate_alloc``                7,200 at 16        6,037
-``bp_coder``                  3,000              5,466
+``bp_coder``                  3,000              5,421
 ``packer``                    2,000              1,896
 ``out_fifo``, ``link_tx``     1,200              3,601
 ``axil_regs``                 1,500              3,117
-total                         about 30,000 at 8  40,942 (flattened)
+total                         about 30,000 at 8  40,910 (flattened)
 ============================  =================  ==================
