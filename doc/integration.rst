@@ -10,7 +10,7 @@ revision, which differ at the boundary only in where the stream pins stand
 and in two port budgets. You pick the one that matches the chip's
 floorplan.
 
-These notes are of release 1.4 (section Release 1.4).
+These notes are of release 1.5 (section Release 1.5).
 
 The outline and pin positions below are those of the placed and routed
 block. The views of both revisions are built by ``make signoff``, or by
@@ -186,10 +186,10 @@ The specification's 3% static IR drop per rail is split between the chip
 and the block, because their drops add. The block keeps its own drop
 within 1.0% of the supply, measured from those landing points. Your grid
 must hold every landing point within the remaining 2.0%, at the block's
-power. The sign-off of release 1.4 measured 75.43 mW for the block in the
-sustained workload at the slow corner, and a worst drop of 0.101% inside
-it (runs, Release 1.4 run). The ECO revision read 75.45 mW and the same
-drop.
+power. The sign-off of release 1.5 measured 75.20 mW for the block in the
+sustained workload at the slow corner, and a worst drop of 0.065% inside
+it on either rail (runs, Release 1.5 run). The ECO revision read 75.22 mW
+and the same drop.
 
 Fill
 ----
@@ -326,55 +326,84 @@ functional SDC, ``eco/xsenc_eco_func.sdc``, is the base's sign-off reading
 with the two revised budgets, and is read and written the same way.
 
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is built from commit c61ab95 and ships ``xsenc`` and
-``xsenc_eco``, both rebuilt from one RTL. It changes the colour transform
-to the standard's full Star-Tetrix.
+Release 1.5 is built from commit d5ca98b and ships ``xsenc`` and
+``xsenc_eco``, both rebuilt from one RTL. It mends the pad line of a short
+frame, which could follow the frame's last odd row by less than a row-pair
+period and then lost the frame from the stream.
 
 For software:
 
-* ``ID`` reads ``0x58530102``, as in release 1.3. The picture header's
-  ``CTS`` tells the two apart: it carries ``00 00`` in release 1.4 and
-  ``03 00`` in release 1.3.
-* The codestream follows the standard's Star-Tetrix colour transform over
-  the full vertical extent of the frame (Cf = 0). ``CRG``, the component
-  order Y, Cb, Cr and D, and the quad grid in ``PIH`` (Wf = ``WIDTH`` / 2,
-  Hf = ``HEIGHT`` / 2) are as in release 1.3. A decoder that follows
-  ISO/IEC 21122-1, Annex F, inverts the transform. It must invert the whole
-  frame, because the rows of a precinct depend on the precinct above and
-  the two below. A stream of an earlier release decodes correctly only
-  with the decoder of that release's reference model
-  (``model/xsenc_model.py``).
-* Between frames ``pix_fval`` must stay low for at least 4,410 core cycles
-  after a complete frame. After a short frame the minimum is
-  8,810 + ``WIDTH`` / 2 core cycles, and after a complete frame of
-  ``HEIGHT`` 2 it is 8,000. A short last line adds half its missing
-  samples in cycles. Odd rows must start at least a row-pair period
-  apart, as even rows do. A frame that starts earlier can be skipped
-  with ``STATUS.FRAME_SKIPPED``, or after a frame of ``HEIGHT`` 2 change
-  the settings with which that frame is coded. The 45 blanking lines of
-  the 1080p100 raster (49,500 core cycles) leave ample room. The
+* ``ID`` reads ``0x58530102``, and the codestream is that of release 1.4.
+* The pad line of a short frame that ends on an even row starts no sooner
+  than 2,200 core cycles after the first sample of the frame's last odd
+  row. After such a frame ``pix_fval`` must therefore stay low for
+  8,810 + ``WIDTH`` / 2 core cycles, and the next frame must also start at
+  least 11,010 + ``WIDTH`` / 2 cycles after the first sample of the last
+  odd row. With the odd rows 1,100 cycles after the even rows, as at
+  1080p100, the second rule asks for 9,910 cycles after the last even row
+  ends. ``STATE.IN_FRAME`` falls and ``STATUS.FRAME_DONE`` is set later by
+  as much as the pad line waits.
+* The other minimum blankings are those of release 1.4: 4,410 core cycles
+  after a complete frame and 8,000 after a complete frame of ``HEIGHT`` 2,
+  with half the missing samples of a short last line added in cycles.
+  Odd rows must start at least a row-pair period apart, as even rows do.
+  A frame that starts earlier can be skipped with
+  ``STATUS.FRAME_SKIPPED``, or after a frame of ``HEIGHT`` 2 change the
+  settings with which that frame is coded. The 45 blanking lines of the
+  1080p100 raster (49,500 core cycles) leave ample room. The
   specification, section Throughput and blanking, gives the reasons.
 * Precinct ``k`` is formed once the odd row of row pair ``k + 2`` has
-  arrived, so every precinct reaches the stream two row-pair periods
-  (4,400 core cycles at 1080p100) later than in release 1.3. The last two
-  precincts of a frame are formed in the vertical blanking, and
-  ``STATUS.FRAME_DONE`` comes about 7,900 core cycles after the last line
-  of a complete frame.
+  arrived. The last two precincts of a complete frame are formed in the
+  trailing passes, which wait for ``pix_fval`` to fall. ``STATUS.FRAME_DONE``
+  comes about 7,900 core cycles after the first sample of the last line of
+  a complete frame, or about 5,700 after the fall of ``pix_fval`` if that
+  is later.
 * ``STATUS`` bit 8 is ``FRAME_DONE`` and ``IRQEN`` bit 8 enables it onto
-  ``irq``, as in release 1.3. You can reload ``BUDGET`` and the band gains
-  on this interrupt instead of polling ``STATE.IN_FRAME`` or ``FRAMES``.
-  The interface description, section Frame done, gives the outcome for
-  each kind of frame and each reset.
+  ``irq``. You can reload ``BUDGET`` and the band gains on this interrupt
+  instead of polling ``STATE.IN_FRAME`` or ``FRAMES``. The interface
+  description, section Frame done, gives the outcome for each kind of
+  frame and each reset.
 
 For chip integration the outline, ports, pins, pin order, supply pins,
-port budgets and clock windows are intended to stay those of release 1.3,
-because the floorplan and pin scripts are unchanged. The LEF abstracts of
-both levels are byte for byte those of release 1.3 (runs, Release 1.4
-run). The netlists, Liberty models, SPEF and GDS change, and are handed
-over from ``build/xsenc/views`` and ``build/xsenc_eco/views``.
+port budgets and clock windows are intended to stay those of release 1.4,
+because the floorplan and pin scripts are unchanged. The LEF abstracts of both levels are byte for byte those of release 1.4
+(runs, Release 1.5 run). The
+netlists, Liberty models, SPEF and GDS change, and are handed over from
+``build/xsenc/views`` and ``build/xsenc_eco/views``.
+
+
+Release 1.4
+-----------
+
+Release 1.4 was built from commit c61ab95 and shipped ``xsenc`` and
+``xsenc_eco``, both rebuilt from one RTL. It changed the colour transform
+to the standard's full Star-Tetrix.
+
+For software, release 1.4 brought these changes:
+
+* ``ID`` read ``0x58530102``, as in release 1.3. The picture header's
+  ``CTS`` tells the two apart: it carries ``00 00`` from release 1.4 on
+  and ``03 00`` in release 1.3.
+* The codestream followed the standard's Star-Tetrix colour transform over
+  the full vertical extent of the frame (Cf = 0). ``CRG``, the component
+  order Y, Cb, Cr and D, and the quad grid in ``PIH`` (Wf = ``WIDTH`` / 2,
+  Hf = ``HEIGHT`` / 2) stayed as in release 1.3. A decoder that follows
+  ISO/IEC 21122-1, Annex F, inverts the transform over the whole frame. A
+  stream of an earlier release decodes correctly only with the decoder of
+  that release's reference model (``model/xsenc_model.py``).
+* Every precinct reached the stream two row-pair periods (4,400 core
+  cycles at 1080p100) later than in release 1.3, and the last two
+  precincts of a frame were formed in the vertical blanking.
+* The minimum vertical blanking became 4,410 core cycles after a complete
+  frame, 8,810 + ``WIDTH`` / 2 after a short frame and 8,000 after a
+  complete frame of ``HEIGHT`` 2, and odd rows had to start at least a
+  row-pair period apart.
+
+For chip integration the LEF abstracts of both levels were byte for byte
+those of release 1.3 (runs, Release 1.4 run).
 
 
 Release 1.3

@@ -135,4 +135,15 @@ route 0.780 ns of                levels,    view)
 core_clk skew, then              every
 the slew stage's                 check
 trim: 0.504 ns)
+pad-line build,        04cc656   sign-off   setup +0.375    0            +0.061   0         not    not recorded      Release 1.5 run
+first recordings       to        (clocks    (flow view)                  at fast             run                      (Layout)
+(one register at       9bec469   failed,
+0.259 ns of clock                then
+slew, then a net                 para-
+named as its buffer)             sitics)
+release 1.5 (pad       d5ca98b   sign-off   setup +0.375    0            +0.061   0         0      1,155,971 cell    Release 1.5 run
+line waits for the               of both    (sign-off                    at fast                   (Sign-off)
+pass timer)                      levels,    view)
+                                 every
+                                 check
 =====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================
