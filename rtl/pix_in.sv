@@ -191,9 +191,14 @@ module pix_in (
   assign tail_ends = tail_line & emit_last & (tails_sent == tails_last);
   assign frame_done = (lines_done & (line_count == 12'd0)) | tail_ends;
 
-  // Start with the timer run out, since no pass comes before the first
+  // Run the timer out at reset and at each accepted frame
+  // A frame's passes are timed from its own passes only. A frame of one row
+  // has no odd row to restart the timer, so a pass of the frame before would
+  // otherwise hold back its pad line.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n)
+      pass_timer <= PASS_PERIOD - 12'd1;
+    else if (sample_start)
       pass_timer <= PASS_PERIOD - 12'd1;
     else if (emit_first & (line_count[0] | tail_begins))
       pass_timer <= 12'd0;
