@@ -824,3 +824,45 @@ block. No reviewer outside the change read it.
        row-pair periods after pass 0.
      - Bench run ``workload``, three frames of 1,920 x 20 at 4,410 cycles
        of blanking.
+
+
+Findings of release 1.6
+-----------------------
+
+Release 1.6 runs the pass timer of ``pix_in`` out when a frame is
+accepted. The rows below were found by working cases through the change in
+the specification and in simulations of the whole block. No reviewer
+outside the change read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R16-1
+     - high
+     - A frame of one row (``W`` = 64, ``HEIGHT`` 6) 4,410 cycles after a
+       complete frame has no odd row to restart the pass timer, so its pad
+       line waits until 2,200 cycles after the frame before's last
+       trailing pass. It ends about 2,110 cycles late, and the next frame,
+       8,842 cycles after its fall, is skipped with
+       ``STATUS.FRAME_SKIPPED``.
+     - The pass timer is run out in the cycle in which an accepted frame
+       begins, as at reset, so each frame's passes are timed from its own
+       passes only. The pad line and the trailing passes are the only
+       passes that wait for the timer.
+     - Bench run ``frame_size``: the failing frames, and frames of one
+       row after complete, short and ``HEIGHT`` 2 frames at widths 64,
+       1,024 and 2,048, each followed at its least blanking.
+   * - R16-2
+     - low
+     - The pad line of a frame of one row can start less than a row-pair
+       period after the last trailing pass of the frame before.
+     - None needed. It is the frame's pass 0, which sends no quads, and
+       its trailing passes follow it at the row-pair period.
+     - Bench run ``frame_size``, the frames of one row at 4,410 cycles of
+       blanking.

@@ -10,7 +10,7 @@ revision, which differ at the boundary only in where the stream pins stand
 and in two port budgets. You pick the one that matches the chip's
 floorplan.
 
-These notes are of release 1.5 (section Release 1.5).
+These notes are of release 1.6 (section Release 1.6).
 
 The outline and pin positions below are those of the placed and routed
 block. The views of both revisions are built by ``make signoff``, or by
@@ -326,15 +326,43 @@ functional SDC, ``eco/xsenc_eco_func.sdc``, is the base's sign-off reading
 with the two revised budgets, and is read and written the same way.
 
 
+Release 1.6
+-----------
+
+Release 1.6 is built from commit RELEASE_COMMIT and ships ``xsenc`` and
+``xsenc_eco``, both rebuilt from one RTL. It mends the pad line of a frame
+of one row, which waited for the passes of the frame before and could make
+the block skip the next frame.
+
+For software:
+
+* ``ID`` reads ``0x58530102``, and the codestream is that of release 1.5.
+* The pad line and the trailing passes of a frame are timed from the
+  frame's own passes only. A frame of one row sends its pad line as soon as
+  ``pix_fval`` has fallen and the row is padded, and its trailing passes
+  follow at the row-pair period, so a frame at the short-frame minimum
+  blanking after it is accepted. In release 1.5 such a frame could be
+  skipped with ``STATUS.FRAME_SKIPPED`` when the frame of one row came less
+  than about 6,600 - ``WIDTH`` core cycles after a complete frame.
+* The minimum blankings and every other rule for software are those of
+  release 1.5, below.
+
+For chip integration the outline, ports, pins, pin order, supply pins,
+port budgets and clock windows are intended to stay those of release 1.5,
+because the floorplan and pin scripts are unchanged. LEF_SENTENCE The
+netlists, Liberty models, SPEF and GDS change, and are handed over from
+``build/xsenc/views`` and ``build/xsenc_eco/views``.
+
+
 Release 1.5
 -----------
 
-Release 1.5 is built from commit d5ca98b and ships ``xsenc`` and
-``xsenc_eco``, both rebuilt from one RTL. It mends the pad line of a short
+Release 1.5 was built from commit d5ca98b and shipped ``xsenc`` and
+``xsenc_eco``, both rebuilt from one RTL. It mended the pad line of a short
 frame, which could follow the frame's last odd row by less than a row-pair
 period and then lost the frame from the stream.
 
-For software:
+For software, release 1.5 brought these rules, which still hold:
 
 * ``ID`` reads ``0x58530102``, and the codestream is that of release 1.4.
 * The pad line of a short frame that ends on an even row starts no sooner
@@ -367,12 +395,8 @@ For software:
   description, section Frame done, gives the outcome for each kind of
   frame and each reset.
 
-For chip integration the outline, ports, pins, pin order, supply pins,
-port budgets and clock windows are intended to stay those of release 1.4,
-because the floorplan and pin scripts are unchanged. The LEF abstracts of both levels are byte for byte those of release 1.4
-(runs, Release 1.5 run). The
-netlists, Liberty models, SPEF and GDS change, and are handed over from
-``build/xsenc/views`` and ``build/xsenc_eco/views``.
+For chip integration the LEF abstracts of both levels were byte for byte
+those of release 1.4 (runs, Release 1.5 run).
 
 
 Release 1.4

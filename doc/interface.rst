@@ -8,16 +8,18 @@ free, that is said.
 
 The block ships at two levels, ``xsenc`` and its pin revision
 ``xsenc_eco``, with the same ports and registers. Software tells the
-releases apart by ``ID``, except releases 1.5, 1.4 and 1.3, which share
-it. The CTS marker of the picture header carries Cf = 0 (full
-Star-Tetrix) in releases 1.5 and 1.4 and Cf = 3 (in-line Star-Tetrix) in
-release 1.3. Releases 1.5 and 1.4 differ only in when the pad line of a
-short frame starts (specification, section Trailing passes), which no
-register shows.
+releases apart by ``ID``, except releases 1.6, 1.5, 1.4 and 1.3, which
+share it. The CTS marker of the picture header carries Cf = 0 (full
+Star-Tetrix) in releases 1.6, 1.5 and 1.4 and Cf = 3 (in-line Star-Tetrix) in
+release 1.3. Releases 1.6, 1.5 and 1.4 differ only in when the pad line
+of a short frame starts (specification, section Trailing passes). After a
+frame of one row, release 1.5 can skip a frame, with
+``STATUS.FRAME_SKIPPED``, that releases 1.6 and 1.4 accept.
 
 ==========  ==========================================  =================  ==============
 release     levels                                      STATUS bit 8       ID
 ==========  ==========================================  =================  ==============
+1.6         ``xsenc``, ``xsenc_eco``                    ``FRAME_DONE``     ``0x58530102``
 1.5         ``xsenc``, ``xsenc_eco``                    ``FRAME_DONE``     ``0x58530102``
 1.4         ``xsenc``, ``xsenc_eco``                    ``FRAME_DONE``     ``0x58530102``
 1.3         ``xsenc``, ``xsenc_eco``                    ``FRAME_DONE``     ``0x58530102``
@@ -26,7 +28,7 @@ release     levels                                      STATUS bit 8       ID
 up to 1.2   ``xsenc``, ``xsenc_eco``                    reserved, reads 0  ``0x58530100``
 ==========  ==========================================  =================  ==============
 
-This description is of release 1.5.
+This description is of release 1.6.
 
 
 Ports

@@ -309,9 +309,13 @@ The colour transform sends precinct ``t - 2`` in pass ``t``, so the
 precincts of the last two row pairs received come out of passes that carry
 no samples, and in a short frame so do the two after them. A pass timer
 restarts with the first beat of every odd row, pad line and trailing pass,
-and holds once it has counted 2,200 cycles. It leaves reset run out,
-because no pass comes before the first. The pad line waits for it, since
-the sensor's last odd row can end just before its last even row starts.
+and holds once it has counted 2,200 cycles. It leaves reset run out, and
+it is run out again in the cycle in which an accepted frame begins
+(``sample_start``), so a frame's passes are timed from its own passes
+only. A frame of one row has no odd row, and its pad line then starts as
+soon as ``pix_fval`` has fallen and row 0 is padded. The pad line waits for
+the timer, since the sensor's last odd row can end just before its last
+even row starts.
 Once ``pix_fval`` has fallen and
 every line of the frame has been sent, its pad line included, ``pix_in``
 sends the trailing passes. Each is a line of ``W / 2`` pad beats marked odd,
@@ -714,7 +718,9 @@ the largest in a sweep of 44 widths in the unit tests, 231 at ``W`` =
 and ``cg_gather`` assert this. The specification's row-pair period of at
 least 2,200 cycles guarantees it when the odd rows follow each other at
 that period too, and the pad line and the trailing passes keep the same
-2,200 cycles after the pass before them. A quad stream lasts at most 1,024 cycles, which leaves
+2,200 cycles after the frame's pass before them. The pad line of a frame of
+one row can follow the last pass of the frame before by less, but it is
+the frame's pass 0, which sends no quads. A quad stream lasts at most 1,024 cycles, which leaves
 at least 1,176 cycles between the last quad of one pass and the first of
 the next. The quad stream itself has no gaps, which ``dwt53`` also
 asserts. A core reset leaves all three units idle, and the next

@@ -548,9 +548,11 @@ if it needs one, the encoder runs trailing passes. A trailing pass is a line
 of pad beats on the odd row. The pad line is a pass too, and so that the
 units behind the colour transform get one pass per row-pair period, the pad
 line and every trailing pass start 2,200 core cycles after the first beat
-of the odd row, pad line or trailing pass before it, or at once when that
-time has passed. With ``F`` row pairs received (``F`` of 1
-or more), passes ``F`` to ``min(F + 3, P + 1)`` run. Passes ``F`` to
+of the frame's odd row, pad line or trailing pass before it, or at once when
+that time has passed or the frame has no pass before it. A pass of an
+earlier frame never delays them, so the pad line of a frame of one row
+starts as soon as ``pix_fval`` has fallen and row 0 is padded. With ``F``
+row pairs received (``F`` of 1 or more), passes ``F`` to ``min(F + 3, P + 1)`` run. Passes ``F`` to
 ``P - 1`` of a short frame carry rows of 2048, pass ``P`` applies the
 mirror below the last row and pass ``P + 1`` sends the last precinct. A
 complete frame therefore takes two trailing passes, which carry precincts
