@@ -9,6 +9,7 @@ module xsenc_tb;
 
   localparam int FLAG_CODED = 1;
   localparam int FLAG_DISABLED = 2;
+  localparam int FLAG_LAST_PASS = 8;
 
   localparam int CUT_CLOSED = 1;
   localparam int CUT_OPEN = 2;
@@ -868,7 +869,13 @@ module xsenc_tb;
   task automatic play(int first, int last);
     for (int frame = first; frame <= last; frame++) begin
       drive_frame(frame);
-      blanking(frame, 1'b1);
+      if ((record(frame, 0) & FLAG_LAST_PASS) != 0)
+        fork
+          blanking(frame, 1'b1);
+          check_last_pass(frame);
+        join
+      else
+        blanking(frame, 1'b1);
     end
   endtask
 
@@ -2646,18 +2653,35 @@ module xsenc_tb;
     check_frames(coded_frames());
   endtask
 
-  // Budget limits and the fallback
+  // Check that every frame timed around its last pass was received whole
+  task automatic check_timed_frames();
+    int count;
+    count = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if ((record(frame, 0) & FLAG_LAST_PASS) != 0) begin
+        count++;
+        if (frame_result[frame] != RESULT_WHOLE)
+          fail($sformatf("frame %0d: result %0d with %0d of %0d segments, expected the whole frame", frame,
+                         frame_result[frame], received_segments[frame], record(frame, 6)));
+      end
+    end
+    progress($sformatf("%0d frames checked around their last trailing pass", count));
+  endtask
+
+  // Frames of one row at the least blankings, then budget limits and the fallback
   task automatic test_budget();
     start_up();
     enable_irq(IRQ_EVENTS);
     program_frame(0);
+    progress("frames of one row after complete, short and one-pair frames");
     play(0, frame_count - 1);
     wait_stream_done(20000);
     done_finish();
+    check_timed_frames();
     check_frames(coded_frames());
   endtask
 
-  // Widths, CFA phases, borders and impulses
+  // Widths, CFA phases, borders and impulses, then frames of one row
   task automatic test_borders();
     start_up();
     enable_irq(IRQ_EVENTS);
@@ -2666,10 +2690,11 @@ module xsenc_tb;
     play(0, frame_count - 1);
     wait_stream_done(20000);
     done_finish();
+    check_timed_frames();
     check_frames(coded_frames());
   endtask
 
-  // Largest budget with link_clk drifting against core_clk
+  // Largest budget with link_clk drifting against core_clk, then frames of one row
   task automatic test_fifo_drift();
     start_up();
     enable_irq(IRQ_EVENTS);
@@ -2678,6 +2703,7 @@ module xsenc_tb;
     play(0, frame_count - 1);
     wait_stream_done(20000);
     done_finish();
+    check_timed_frames();
     check_frames(coded_frames());
   endtask
 

@@ -5,11 +5,11 @@
 # 32-bit word per line. Words 0 to 3 hold the magic 0x58534331, the number of
 # sensor frames, the offset of the frame table and the file length. The frame
 # table has 64 words per frame. Words 0 to 8 are the flags (1 coded, 2 sent
-# with CTRL.ENABLE at 0, 4 skipped), the sensor line count, the line table
-# offset, the pix_fval high and low cycles, the expected stream offset, the
-# segment count, the segment length in words and the expected STATUS events
-# (CLAMPED and FRAME_DONE are left to the testbench, which knows its own
-# writes and where each frame ends). Words 9 to
+# with CTRL.ENABLE at 0, 4 skipped, 8 checked around its last trailing pass),
+# the sensor line count, the line table offset, the pix_fval high and low
+# cycles, the expected stream offset, the segment count, the segment length in
+# words and the expected STATUS events (CLAMPED and FRAME_DONE are left to the
+# testbench, which knows its own writes and where each frame ends). Words 9 to
 # 15 are the written WIDTH, HEIGHT, FORMAT and BUDGET and the stored WIDTH,
 # HEIGHT and BUDGET, words 16 to 39 the written BAND registers and words 40
 # to 63 the stored ones. The line table has three words per sensor line: the
@@ -41,9 +41,14 @@ VBLANK_ONE_PAIR = 8400
 PASS_PERIOD = 2200
 PASS_DELAY = 8
 
+# The testbench raises pix_fval one cycle before the blanking of a record has run out. A frame that must see a
+# blanking of exactly N cycles carries N + START_LEAD.
+START_LEAD = 1
+
 FLAG_CODED = 1
 FLAG_DISABLED = 2
 FLAG_SKIPPED = 4
+FLAG_LAST_PASS = 8
 
 OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'cases')
 
@@ -51,7 +56,7 @@ OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'cases')
 class Frame:
     def __init__(self, width, height, budget, cfa=0, gains=None, prios=None,
                  lines=None, starts=None, dropped=(), fval_high=None, vblank=None,
-                 below_minimum=False, disabled=False, skipped=False):
+                 below_minimum=False, disabled=False, skipped=False, last_pass=False):
         self.width = width
         self.height = height
         self.budget = budget
@@ -68,6 +73,7 @@ class Frame:
         self.below_minimum = below_minimum
         self.disabled = disabled
         self.skipped = skipped or disabled
+        self.last_pass = last_pass
 
 
 # Image content
@@ -292,6 +298,7 @@ def build(name, frames):
         flags = (0 if frame.skipped else FLAG_CODED)
         flags |= FLAG_DISABLED if frame.disabled else 0
         flags |= FLAG_SKIPPED if frame.skipped else 0
+        flags |= FLAG_LAST_PASS if frame.last_pass else 0
         record = [flags, len(frame.lines), line_table, fval, frame.vblank, stream,
                   len(segments), budget, status,
                   frame.width, frame.height, frame.cfa, frame.budget,
@@ -393,6 +400,58 @@ def late_offset(width):
     return PASS_PERIOD - 11 - width // 2
 
 
+# Frames of one row
+
+# Alternate short and long blankings so that a skipped frame hides no later group. A leading frame skipped
+# after a short blanking would leave the next frame of one row without a complete frame before it.
+ONE_ROW_BLANKINGS = (4410, 6500, 5000, 7000, 6000)
+LEADING_HEIGHTS = (6, 6, 8, 4, 4)
+
+
+def row_starts(count, first):
+    return [first + LINE_PERIOD * k for k in range(count)]
+
+
+def one_row_frame(width, height, budget, seed):
+    frame = Frame(width, height, budget, lines=natural(width, 1, seed), last_pass=True)
+    frame.vblank = vblank_min(frame) + START_LEAD
+    return frame
+
+
+def one_row_chain(width, budget, seed, pair_height):
+    # Follow each complete frame by a frame of one row, and that by the next frame at the least blanking
+    # Most frames of one row have HEIGHT 6. At a smaller HEIGHT they run fewer trailing passes than the least
+    # blanking counts, so a late pad line would go unseen.
+    frames = []
+    for k, blanking in enumerate(ONE_ROW_BLANKINGS):
+        frames.append(Frame(width, LEADING_HEIGHTS[k], budget, lines=natural(width, LEADING_HEIGHTS[k], seed + 2 * k),
+                            vblank=blanking + START_LEAD, last_pass=True))
+        frames.append(one_row_frame(width, 6, budget, seed + 2 * k + 1))
+
+    # One row pair, at its least blanking
+    pair = Frame(width, 2, budget, lines=natural(width, 2, seed + 20), last_pass=True)
+    pair.vblank = vblank_min(pair) + START_LEAD
+    frames += [pair, one_row_frame(width, pair_height, budget, seed + 21)]
+
+    # Three lines of eight end on an even row, and the frame runs four trailing passes
+    short = Frame(width, 8, budget, lines=natural(width, 3, seed + 22), last_pass=True)
+    short.vblank = vblank_min(short) + START_LEAD
+    frames += [short, one_row_frame(width, 6, budget, seed + 23)]
+    return frames
+
+
+def one_row_start():
+    # Send the rows of the first and third frames at 8 + 1,100 r and drop pix_fval 8 cycles after the last beat
+    # The frame of one row between them sends its row from cycle 4 and drops pix_fval at cycle 38.
+    frames = one_row_chain(64, 42, 1200, 2)
+    for frame in frames[0], frames[2]:
+        frame.starts = row_starts(frame.height, 8)
+        frame.fval_high = 5548
+    frames[1].starts = [4]
+    frames[1].fval_high = 38
+    return frames
+
+
 def frame_size():
     width = 256
     frames = []
@@ -464,7 +523,7 @@ def frame_size():
 
 
 def budget():
-    return [
+    return one_row_start() + [
         Frame(64, 2, 36, lines=natural(64, 2, 900)),
         Frame(1920, 4, 36, lines=natural(1920, 4, 901)),
         Frame(1920, 4, 65, lines=natural(1920, 4, 902)),
@@ -508,11 +567,20 @@ def borders_impulses():
     late = [FRONT_PORCH + 2 * LINE_PERIOD * (k // 2) + (k % 2) * 1170 for k in range(6)]
     frames.append(Frame(2048, 6, 700, cfa=2, lines=natural(2048, 6, 1030), starts=compact))
     frames.append(Frame(2048, 6, 700, cfa=3, lines=natural(2048, 6, 1031), starts=late))
+
+    # Frames of one row at 1,024 samples
+    frames += one_row_chain(1024, 60, 1300, 4)
+    frames.append(Frame(1024, 4, 60, lines=natural(1024, 4, 1330), last_pass=True))
     return frames
 
 
 def fifo_drift():
-    return [Frame(1920, 6, 991, lines=noise(1920, 6, 1100 + k)) for k in range(2)]
+    frames = [Frame(1920, 6, 991, lines=noise(1920, 6, 1100 + k)) for k in range(2)]
+
+    # Frames of one row at 2,048 samples
+    frames += one_row_chain(2048, 80, 1400, 2)
+    frames.append(Frame(2048, 4, 80, lines=natural(2048, 4, 1430), last_pass=True))
+    return frames
 
 
 CASES = {
