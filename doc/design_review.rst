@@ -855,14 +855,16 @@ outside the change read it.
        begins, as at reset, so each frame's passes are timed from its own
        passes only. The pad line and the trailing passes are the only
        passes that wait for the timer.
-     - Bench run ``frame_size``: the failing frames, and frames of one
-       row after complete, short and ``HEIGHT`` 2 frames at widths 64,
-       1,024 and 2,048, each followed at its least blanking.
+     - Bench runs ``budget`` (the failing frames first, then frames of
+       one row at width 64), ``borders`` (1,024) and ``fifo_drift``
+       (2,048): frames of one row after complete frames at 4,410 to 7,000
+       cycles of blanking, after ``HEIGHT`` 2 frames and after short
+       frames, each followed at its least blanking.
    * - R16-2
      - low
      - The pad line of a frame of one row can start less than a row-pair
        period after the last trailing pass of the frame before.
      - None needed. It is the frame's pass 0, which sends no quads, and
        its trailing passes follow it at the row-pair period.
-     - Bench run ``frame_size``, the frames of one row at 4,410 cycles of
-       blanking.
+     - Bench runs ``budget``, ``borders`` and ``fifo_drift``, the frames of
+       one row at 4,410 cycles of blanking.
