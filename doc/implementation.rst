@@ -44,9 +44,9 @@ of 3,900.96 x 1,315.44 um became a limit of the specification. Chip
 integration holds the abstract of that outline, so the floorplan now places
 the frozen core and stops unless the cells and macros fill it to 52%
 within 1 point, the tolerance of the floorplan check. With the present RTL
-the floorplan counts 967,028 um2 of cells at scan-flop area (9,555 flops and
-11,078 tie loads) and 1,679,083 um2 of macros, which fill 52.74% of the
-5,016,943 um2 core after scan replacement (runs, Release 1.5 run).
+the floorplan counts 967,991 um2 of cells at scan-flop area (9,555 flops and
+11,078 tie loads) and 1,679,083 um2 of macros, which fill 52.76% of the
+5,016,943 um2 core after scan replacement (runs, Release 1.6 run).
 
 The macro sizes come from the kit's LEF files:
 
@@ -1367,9 +1367,9 @@ Before those repairs the stage trims the ``core_clk`` skew on the
 extracted tree, because the tree stage judges skew on placement estimates
 and the routed tree can differ from them by a fifth of a nanosecond. In
 the build of release 1.4 the tree stage read 0.620 ns at slow and the
-routed database 0.780 ns (runs, Release 1.4 run). In the build of release
-1.5 they read 0.644 ns and 0.435 ns, and the stage made no edit (runs,
-Release 1.5 run). Two edits are made, each
+routed database 0.780 ns (runs, Release 1.4 run). In the builds of
+releases 1.5 and 1.6 the routed database read 0.435 ns and 0.468 ns, and
+the stage made no edit (runs, Release 1.6 run). Two edits are made, each
 only when the extracted arrivals show that it narrows the spread. The
 subtree that holds the latest sink is hung one level higher, onto the net
 above its parent buffer, which takes the parent's stage delay off all its
@@ -1391,9 +1391,12 @@ the trim. It goes to the nearest net within 100 um that a tree buffer on
 its own net drives, if that buffer drives fewer than 8 cells and no SRAM
 port, or else gets an ``sg13g2_buf_4`` of its own beside it, fed from the
 same net. Either way the register takes the next level's arrival, as the
-leaf buffers on its net do. An earlier version of the stage put a buffer
-in front of every register clock pin over 0.15 ns, fed from the pin's own
-leaf net, which delayed the sink by a whole stage below its level.
+leaf buffers on its net do. In the build of release 1.6 the stage gave
+``u_out_fifo.read_gray_odd[8]``, at 0.126 ns on a level-3 ``link_clk``
+net, a buffer of its own (runs, Release 1.6 run). An earlier version of
+the stage put a buffer in front of every register clock pin over 0.15 ns,
+fed from the pin's own leaf net, which delayed the sink by a whole stage
+below its level.
 
 Open items
 ~~~~~~~~~~

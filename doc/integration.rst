@@ -186,10 +186,10 @@ The specification's 3% static IR drop per rail is split between the chip
 and the block, because their drops add. The block keeps its own drop
 within 1.0% of the supply, measured from those landing points. Your grid
 must hold every landing point within the remaining 2.0%, at the block's
-power. The sign-off of release 1.5 measured 75.20 mW for the block in the
-sustained workload at the slow corner, and a worst drop of 0.065% inside
-it on either rail (runs, Release 1.5 run). The ECO revision read 75.22 mW
-and the same drop.
+power. The sign-off of release 1.6 measured 75.21 mW for the block in the
+sustained workload at the slow corner, and a worst drop inside it of
+0.137% on ``VDD`` and 0.063% on ``VSS`` (runs, Release 1.6 run). The ECO
+revision read 75.23 mW and the same drops.
 
 Fill
 ----
@@ -329,7 +329,7 @@ with the two revised budgets, and is read and written the same way.
 Release 1.6
 -----------
 
-Release 1.6 is built from commit RELEASE_COMMIT and ships ``xsenc`` and
+Release 1.6 is built from commit d96cce9 and ships ``xsenc`` and
 ``xsenc_eco``, both rebuilt from one RTL. It mends the pad line of a frame
 of one row, which waited for the passes of the frame before and could make
 the block skip the next frame.
@@ -349,7 +349,9 @@ For software:
 
 For chip integration the outline, ports, pins, pin order, supply pins,
 port budgets and clock windows are intended to stay those of release 1.5,
-because the floorplan and pin scripts are unchanged. LEF_SENTENCE The
+because the floorplan and pin scripts are unchanged. The die and the
+signal pins of ``xsenc``'s final database equal those of release 1.5's
+floorplan (runs, Release 1.6 run). The
 netlists, Liberty models, SPEF and GDS change, and are handed over from
 ``build/xsenc/views`` and ``build/xsenc_eco/views``.
 

@@ -628,10 +628,10 @@ The first synthesis counted 52,460 logic cells at ``N_CAND`` = 16, so
 ``N_CAND`` is 8, the smallest legal value (runs, First synthesis and the
 choice of N_CAND).
 
-The planned size is corrected to 40,910 logic cells at ``N_CAND`` = 8.
-This is the synthesis of the RTL of release 1.5 by the flow that keeps
+The planned size is corrected to 40,963 logic cells at ``N_CAND`` = 8.
+This is the synthesis of the RTL of release 1.6 by the flow that keeps
 every register's RTL name, counted without buffers and ties in the flow's
-synthesis report ``build/xsenc/synth_report.txt`` (runs, Release 1.5 run). The
+synthesis report ``build/xsenc/synth_report.txt`` (runs, Release 1.6 run). The
 excess over the estimate is register storage. The kit has no flop with an
 enable, so every register that holds its value needs a multiplexer in
 front of its flop. Nothing is padded or cut to reach the estimate. The
@@ -644,24 +644,24 @@ locked limits. The corrected size meets it.
 The table gives each unit's estimate beside its logic cells in the
 synthesis report. The report counts each module with its submodules (the
 SRAM wrappers inside their units) before the netlist is flattened. With
-the three reset synchronizers the units add up to 40,957, and flattening
+the three reset synchronizers the units add up to 41,010, and flattening
 removes logic whose outputs go unused across a module boundary, which
-leaves 40,910.
+leaves 40,963.
 
 ============================  =================  ==================
 unit                          estimate           synthesis
 ============================  =================  ==================
-``pix_in``                    400                878
+``pix_in``                    400                900
 ``line_window``               2,600              2,806
-``star_tetrix``               4,500              3,076
-``dwt53``                     6,000              6,671
+``star_tetrix``               4,500              3,073
+``dwt53``                     6,000              6,652
 ``cg_gather``                 3,500              5,813
 ``precinct_buffer``           800                974
 ``band_histogram``            900                649
-``rate_alloc``                7,200 at 16        6,037
-``bp_coder``                  3,000              5,421
+``rate_alloc``                7,200 at 16        6,034
+``bp_coder``                  3,000              5,465
 ``packer``                    2,000              1,896
-``out_fifo``, ``link_tx``     1,200              3,601
+``out_fifo``, ``link_tx``     1,200              3,613
 ``axil_regs``                 1,500              3,117
-total                         about 30,000 at 8  40,910 (flattened)
+total                         about 30,000 at 8  40,963 (flattened)
 ============================  =================  ==================

@@ -146,4 +146,9 @@ line waits for the               of both    (sign-off                    at fast
 pass timer)                      levels,    view)
                                  every
                                  check
+release 1.6 (pass      e71465d   sign-off   setup +0.381    0            +0.052   0         0      1,152,400 cell    Release 1.6 run
+timer run out at a     to        of both    (sign-off                    at fast
+frame start; build     d96cce9   levels,    view)
+from an empty                    every
+folder)                          check
 =====================  ========  =========  ==============  ===========  =======  ========  =====  ================  ==============================
